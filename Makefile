@@ -160,15 +160,16 @@ $(REPORTS)/clock_skew_6_final.txt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(
 
 clock-skew: $(REPORTS)/clock_skew_4_cts.txt
 
-# The damaged copy must fail at its port register and at its RAM.
+# The damaged copy must fail at exactly its port register and its RAM's two
+# clock pins.
 clock-skew-bad: $(BUILD)/4_cts.odb tests/cases/clock_skew/bad_tree.tcl $(SKEW_DEPS)
 	SKEW_DB=$< $(OPENROAD) -log $(LOGS)/bad_tree.log tests/cases/clock_skew/bad_tree.tcl
 	if SKEW_DB=$(BUILD)/tmp/bad_tree.odb SKEW_REPORT=$(BUILD)/tmp/clock_skew_bad.txt \
 	        $(OPENROAD) -log $(LOGS)/clock_skew_bad.log scripts/clock_skew.tcl; then \
 	    echo "clock_skew passed a damaged tree"; exit 1; \
 	fi
-	grep -q "^FAIL  slow     clk port registers" $(LOGS)/clock_skew_bad.log
-	grep -q "^FAIL  slow     clk RAM clock pins" $(LOGS)/clock_skew_bad.log
+	grep -q "^FAIL  slow     clk port registers .* 1 of [0-9]* over (u_ingress" $(LOGS)/clock_skew_bad.log
+	grep -q "^FAIL  slow     clk RAM clock pins .* 2 of [0-9]* over (g_lane.*3.*u_ram" $(LOGS)/clock_skew_bad.log
 	@echo "clock_skew refused the damaged tree"
 
 # CHECKS

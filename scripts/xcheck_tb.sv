@@ -17,7 +17,7 @@ module xcheck_tb;
   localparam realtime TRAFFIC_FROM = 400.0;
   localparam int      TRAFFIC_CYCLES = 80;
   localparam int      DRAIN_CYCLES = 60;
-  localparam int      OUTPUTS = 27;
+  localparam int      OUTPUTS = 11;
 
   // PORTS
   // Every input is known from time 0, and every flop starts unknown.
@@ -126,9 +126,11 @@ module xcheck_tb;
 
   // UNKNOWN OUTPUTS
 
-  string   port_name [5] = '{"s_axis_tready", "m_axis_tvalid", "ring_out_frame", "ring_out_data", "scan_out"};
-  int      port_first [5] = '{0, 1, 2, 3, 11};
-  int      port_width [5] = '{1, 1, 1, 8, 16};
+  // scan_out is left out, because it is not defined in function: after the
+  // flow stitches the chains, each bit follows the unreset flop at a chain end.
+  string   port_name [4] = '{"s_axis_tready", "m_axis_tvalid", "ring_out_frame", "ring_out_data"};
+  int      port_first [4] = '{0, 1, 2, 3};
+  int      port_width [4] = '{1, 1, 1, 8};
   string   output_name [OUTPUTS];
   int      unknown_count [OUTPUTS];
   realtime first_unknown [OUTPUTS];
@@ -136,14 +138,13 @@ module xcheck_tb;
   int      samples = 0;
   logic    [OUTPUTS-1:0] watched;
 
-  assign watched = {scan_out, ring_out_data, ring_out_frame, m_axis_tvalid, s_axis_tready};
+  assign watched = {ring_out_data, ring_out_frame, m_axis_tvalid, s_axis_tready};
 
   initial begin
     output_name[0] = "s_axis_tready";
     output_name[1] = "m_axis_tvalid";
     output_name[2] = "ring_out_frame";
     for (int i = 0; i < 8; i++) output_name[3 + i] = $sformatf("ring_out_data[%0d]", i);
-    for (int i = 0; i < 16; i++) output_name[11 + i] = $sformatf("scan_out[%0d]", i);
     for (int i = 0; i < OUTPUTS; i++) unknown_count[i] = 0;
   end
 

@@ -98,3 +98,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for SDFH cells and stitches 16 chains after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# POWER
+# Power is taken over the workload's measured window, in which records arrive
+# back to back and every RAM is read in each cycle, so the figure is the peak
+# that the drop limit is stated at.
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -47,8 +47,8 @@ detailed_placement
 # Each RAM gets its own buffer beside its clock pins, driven from the net
 # two levels above the nearest leaf buffer of the ungated clk tree. The
 # buffer is a size up from the leaves, because a RAM's two clock pins load it
-# with 50 fF. Hung one level lower, the RAMs came 20 to 45 ps after the
-# registers' mean at the slow corner.
+# with 50 fF. Hung from the leaf's own input, the RAMs came 20 to 45 ps after
+# the registers' mean at the slow corner.
 set leaves {}
 set nets [list [$block findNet clk]]
 while {[llength $nets]} {
