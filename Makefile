@@ -147,6 +147,47 @@ image-placed: $(REPORTS)/layout_placed.png
 
 all: gds image final cts
 
+# HAND-OFF VIEWS
+# Each corner's Liberty and SPEF come from an OpenROAD session of their own.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+              $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).gds
+VIEW_DEPS := $(BUILD)/6_final.odb flow/fcl/views.tcl $(SETUP)
+
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the models read a copy of the function constraints without it. The rule
+# fails when the copy is unchanged or still drives a port.
+$(VIEWS)/func_undriven.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	sed '/^ *set_driving_cell /d' $< > $@.tmp
+	if cmp -s $< $@.tmp || grep -q set_driving_cell $@.tmp; then echo "no set_driving_cell line dropped from $<"; exit 1; fi
+	mv $@.tmp $@
+
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_DEPS) $(VIEWS)/func_undriven.sdc
+	@mkdir -p $(LOGS)
+	VIEW=$* VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/func_undriven.sdc $(OPENROAD) -log $(LOGS)/views_$*.log flow/fcl/views.tcl
+
+# The constraint views are written from the sign-off corners with their
+# port delays resolved, so they read without the sign-off scripts.
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef $(VIEW_DEPS)
+	VIEW=$* VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(LOGS)/views_$*.log flow/fcl/views.tcl
+
+$(VIEWS)/$(DESIGN).lef: $(VIEW_DEPS)
+	@mkdir -p $(LOGS)
+	VIEW=abstract VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(LOGS)/views_abstract.log flow/fcl/views.tcl
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+.PHONY: views
+views: $(VIEW_FILES)
+
 # CLOCK SKEW
 # Port registers and RAM clock pins against the mean register arrival, at
 # every corner: estimated after the tree, extracted on the final database.

@@ -80,10 +80,11 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 # The timer follows the synchronizers' asynchronous clear arcs, so the port
 # gates below are timed from the reset pins through the cleared flops.
 set ::sta_preset_clear_arcs_enabled 1
-# The resets carry a zero input delay on their own clock only so that every
-# input has one. The bounds below replace that relation.
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# The resets are asynchronous, so their zero input delays count from the
+# clock source, not from the mean register arrival, and every path from them
+# is bounded by a set_max_delay below.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # rst_n is asynchronous: its bound covers the recovery of its synchronizers
 # in both domains within one core cycle, and removal is not timed.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
@@ -96,8 +97,9 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 # rst_n clears the synchronizer's port gate at once, and the gate forces
 # s_axis_tready and m_axis_tvalid low, so no transfer completes in reset.
-# The neighbours must see the ports fall within one core cycle, so the bound
-# is 941 ps, of which the output delays take their interface's share.
+# The neighbours must see the ports fall within one core cycle of the pin,
+# so the bound is 941 ps, of which the output delays take their interface's
+# share.
 set_max_delay 941 -from [get_ports rst_n] -to [get_ports {s_axis_tready m_axis_tvalid}]
 # ring_rst_n forces ring_out_frame and ring_out_data high the same way, so
 # the downstream node aborts the cut frame within one ring cycle.

@@ -40,8 +40,8 @@ First review
        clears the record.
      - serious
      - ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the asynchronously
-       asserted reset synchronizer output, with a ``set_max_delay`` on that
-       path.
+       asserted reset synchronizer output, and the path from ``rst_n`` to the
+       ports is timed within one cycle.
      - ``core_reset``
    * - R4
      - A short core reset during a ring write loses the write while the ring

@@ -296,8 +296,8 @@ MBIST
 ~~~~~
 
 Writing 1 to ``MBIST_START`` while ``INGRESS_ENABLE`` is clear, ``IDLE`` is
-set and MBIST is not running starts a March C- test of all 13 RAMs (``ENGINES`` + 8). Otherwise
-the bit is ignored. A write of 0x3 to CONTROL while ``INGRESS_ENABLE`` is
+set and MBIST is not running starts a March C- test of all 14 RAMs (eight
+lane RAMs and ``ENGINES`` tree RAMs). Otherwise the bit is ignored. A write of 0x3 to CONTROL while ``INGRESS_ENABLE`` is
 clear starts MBIST and leaves ``INGRESS_ENABLE`` clear. While it runs,
 ``MBIST_BUSY`` is set, RAM writes (LO and HI) are ignored and leave the
 staging register unchanged, RAM reads return REJECTED and a write that sets

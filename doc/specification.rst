@@ -185,8 +185,9 @@ changes close to a clock edge. This avoids a table write being half reset
 when ``rst_n`` falls just before an edge. ``s_axis_tready`` and
 ``m_axis_tvalid`` are their flops ANDed with both stages of the port gate,
 and ``ring_out_frame`` and ``ring_out_data`` are forced high the same way.
-The path from the reset pin to these ports is bounded by a ``set_max_delay``
-in the constraints. The ring domain holds a second ``fcl_reset_sync`` on
+The path from ``rst_n`` to these ports is timed like a data path, from
+the pin's input delay to the ports' output delays within one cycle, and the
+path from ``ring_rst_n`` is bounded to one ring cycle. The ring domain holds a second ``fcl_reset_sync`` on
 ``rst_n``, whose internal output tells the ring node that the core is in
 reset. Synchronizer flops stay off the scan chains.
 

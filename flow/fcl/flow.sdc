@@ -13,12 +13,3 @@ set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 # its 10 ns cycle, so its setup is left to the shift mode's sign-off and
 # repair_design alone buffers it here.
 set_false_path -setup -from [get_ports scan_en]
-
-# RESET TO PORTS
-# The port bounds from rst_n count the reset from its input delay's
-# reference pin, at the registers' mean clock arrival, while the output
-# delays' share does not include that arrival. The flow adds it to the bound,
-# so the path gets the cycle that a timed path from the same input delay
-# would get.
-set_max_delay [expr {941 + [mean_clock_arrival clk slow]}] \
-    -from [get_ports rst_n] -to [get_ports {s_axis_tready m_axis_tvalid}]
