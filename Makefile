@@ -21,7 +21,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 export TMPDIR := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth floorplan pdn ir-grid bumps check-bumps place cts grt route final gds image all ci ci-flow \
+.PHONY: synth floorplan pdn ir-grid bumps check-bumps place cts grt route eco final gds image all ci ci-flow signoff \
         check-floorplan check-floorplan-bad clock-skew clock-skew-bad signoff-early image-placed clean
 
 # SYNTHESIS
@@ -99,12 +99,20 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/fcl/route.tcl flow/fcl/flow.sd
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 
+# ROUTED ECO
+# Timing repair on the extracted routed block, with only the changed nets
+# routed again.
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/fcl/route_eco.tcl $(CLOCK_DEPS)
+	$(OPENROAD) -log $(LOGS)/5_3_eco.log flow/fcl/route_eco.tcl
+
+eco: $(BUILD)/5_3_eco.odb
+
 # FILL AND FINAL VIEWS
-$(BUILD)/5_3_fill.odb: $(BUILD)/5_2_route.odb flow/fcl/fill.tcl $(SETUP)
-	$(OPENROAD) -log $(LOGS)/5_3_fill.log flow/fcl/fill.tcl
+$(BUILD)/5_4_fill.odb: $(BUILD)/5_3_eco.odb flow/fcl/fill.tcl $(SETUP)
+	$(OPENROAD) -log $(LOGS)/5_4_fill.log flow/fcl/fill.tcl
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.sdc &: \
-        $(BUILD)/5_3_fill.odb flow/fcl/final.tcl flow/lib/report.tcl constraints/func.sdc $(SETUP)
+        $(BUILD)/5_4_fill.odb flow/fcl/final.tcl flow/lib/report.tcl constraints/func.sdc $(SETUP)
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/fcl/final.tcl
 
 final: $(BUILD)/6_final.odb $(REPORTS)/clock_skew_6_final.txt
@@ -239,7 +247,7 @@ ci-flow: $(BUILD)/3_2_scan.odb check-bumps $(REPORTS)/ir_grid.txt
 # The README's test command. Any failing step stops the run, and the last
 # line counts the steps.
 ci:
-	signoff run signoff/fcl.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/fcl.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan check-floorplan-bad CHECK_STAGE=3_2_scan
 	$(MAKE) signoff-early EARLY_STAGE=3_2_scan
@@ -249,6 +257,19 @@ ci:
 EARLY_STAGE ?= 3_place
 signoff-early: $(BUILD)/$(EARLY_STAGE).odb
 	signoff run signoff/fcl.toml --early $(BUILD)/$(EARLY_STAGE).odb --out build/signoff-early
+
+# SIGN-OFF
+# The whole flow to GDS and the hand-off views, the signoff command, and the
+# project's own checks on the final database and netlist. Every step runs,
+# and the target fails if any of them failed.
+OWN_CHECKS := scan-sim xcheck-netlist check-layout $(REPORTS)/clock_skew_6_final.txt
+
+signoff: gds views image
+	failed=""; \
+	signoff run signoff/fcl.toml || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 clean:
 	rm -rf $(BUILD)

@@ -2,7 +2,7 @@ source flow/fcl/setup.tcl
 source flow/lib/flow.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 
 # FILL
 # Every row gap takes filler and decap cells, and the taps stay in place.
@@ -11,4 +11,4 @@ global_connect
 check_placement -verbose
 check_supplies 1
 
-save_stage 5_3_fill
+save_stage 5_4_fill

@@ -3,7 +3,7 @@ source flow/lib/flow.tcl
 source flow/lib/report.tcl
 set_thread_count $thread_count
 
-open_stage 5_3_fill {slow fast}
+open_stage 5_4_fill {slow fast}
 global_connect
 
 # FINAL VIEWS

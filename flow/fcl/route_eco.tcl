@@ -1,0 +1,90 @@
+source flow/fcl/setup.tcl
+source flow/lib/flow.tcl
+source flow/lib/report.tcl
+source flow/fcl/eco.tcl
+set_thread_count $thread_count
+
+open_stage 5_2_route {slow fast}
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_2_route.spef }
+set block [ord::get_db_block]
+
+# SNAPSHOT
+# Each cell's master and place, and each net's pin count, so that the nets
+# that the repair touches can be found and rerouted.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# REPAIR
+# Only new and resized cells may move in legalization, so every other placed
+# cell is locked around it and released after.
+global_route -start_incremental
+repair_block_timing
+global_connect
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# CHANGED NETS
+# A net is rerouted when its pin count changed or a cell on it is new,
+# resized or moved. Its old wires are removed, and the router makes new ones
+# from the incremental guides.
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+        dict set changed $name $net
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+write_report $report_dir/5_3_eco_nets.txt \
+    "route ECO: [dict size $changed] nets rerouted, [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added"
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+write_report $report_dir/5_3_eco_drc.txt \
+    "route ECO: [count_drc_markers $report_dir/5_3_eco_drc.rpt] markers left"
+
+# CHECKS
+check_macros
+check_supplies 1
+check_constrained
+
+save_stage 5_3_eco
+
+# TIMING
+extract_corners $build_dir/5_3_eco.spef {slow fast}
+report_stage_timing 5_3_eco {slow fast}

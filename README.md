@@ -48,6 +48,8 @@ them.
 - `doc/interface.rst`: ports, result word, classification function, ring
   frames, register map, resets and the outcome of every concurrent request.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
+- `doc/integration.rst`: views, pins, M7 bands, clocks, scan and power for
+  the chip.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Building
@@ -59,8 +61,11 @@ taken from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants through `signoff`, the flow through global placement with its checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, and the four-state reset check on the RTL |
 | `make place` | synthesis, floorplan, power grid, bumps, placement with scan, and the floorplan check |
+| `make all` | the flow to the routed, filled block, its GDS and picture: clock tree, global and detailed route, the routed ECO, fill and final views |
+| `make views` | the hand-off views in `build/fcl/views/`: GDS, abstract LEF, netlist, Liberty and SPEF for each corner, and the func and shift SDC |
+| `make signoff` | the whole flow, the views, the `signoff` run and the project's own checks on the final block (scan shift, four-state reset check, layout, clock skew) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench through `signoff --only lock,design,bench` |
 
