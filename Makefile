@@ -108,8 +108,13 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/fcl/route_eco.tcl $(CLOCK_DEPS
 eco: $(BUILD)/5_3_eco.odb
 
 # FILL AND FINAL VIEWS
-$(BUILD)/5_4_fill.odb: $(BUILD)/5_3_eco.odb flow/fcl/fill.tcl $(SETUP)
-	$(OPENROAD) -log $(LOGS)/5_4_fill.log flow/fcl/fill.tcl
+# ROUTE_ECO=0 fills the routed block as it is, for a pass whose route is not
+# clean enough to repair on.
+ROUTE_ECO ?= 1
+FILL_FROM := $(if $(filter 1,$(ROUTE_ECO)),5_3_eco,5_2_route)
+
+$(BUILD)/5_4_fill.odb: $(BUILD)/$(FILL_FROM).odb flow/fcl/fill.tcl $(SETUP)
+	FILL_FROM=$(FILL_FROM) $(OPENROAD) -log $(LOGS)/5_4_fill.log flow/fcl/fill.tcl
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.sdc &: \
         $(BUILD)/5_4_fill.odb flow/fcl/final.tcl flow/lib/report.tcl constraints/func.sdc $(SETUP)

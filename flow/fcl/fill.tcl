@@ -2,7 +2,7 @@ source flow/fcl/setup.tcl
 source flow/lib/flow.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/$::env(FILL_FROM).odb
 
 # FILL
 # Every row gap takes filler and decap cells, and the taps stay in place.

@@ -5,6 +5,7 @@ source flow/fcl/eco.tcl
 set_thread_count $thread_count
 
 open_stage 4_cts {slow fast}
+set_placement_padding -global -left $cell_padding_sites -right $cell_padding_sites
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_dont_use $dont_use_cells

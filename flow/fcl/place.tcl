@@ -3,6 +3,7 @@ source flow/lib/flow.tcl
 set_thread_count $thread_count
 
 open_stage 3_2_scan slow
+set_placement_padding -global -left $cell_padding_sites -right $cell_padding_sites
 read_constraints constraints/func.sdc
 set_dont_use $dont_use_cells
 set_parasitics_estimate

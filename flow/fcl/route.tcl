@@ -1,7 +1,7 @@
 source flow/fcl/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/report.tcl
-set_thread_count $thread_count
+set_thread_count $route_thread_count
 
 open_stage 5_1_grt {slow fast}
 set ::clock_tree_built 1
@@ -9,7 +9,7 @@ read_constraints $flow_sdc
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log -verbose 1
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 write_report $report_dir/5_2_route_drc.txt \
     "detailed route: [count_drc_markers $report_dir/5_2_route_drc.rpt] markers left"

@@ -2,9 +2,10 @@ source flow/fcl/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/report.tcl
 source flow/fcl/eco.tcl
-set_thread_count $thread_count
+set_thread_count $route_thread_count
 
 open_stage 5_2_route {slow fast}
+set_placement_padding -global -left $cell_padding_sites -right $cell_padding_sites
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_dont_use $dont_use_cells
@@ -74,7 +75,7 @@ write_report $report_dir/5_3_eco_nets.txt \
     "route ECO: [dict size $changed] nets rerouted, [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added"
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 write_report $report_dir/5_3_eco_drc.txt \
     "route ECO: [count_drc_markers $report_dir/5_3_eco_drc.rpt] markers left"
 

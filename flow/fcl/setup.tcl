@@ -63,6 +63,12 @@ set ir_grid_budget_mv 16.0
 
 # PLACEMENT
 set place_density 0.62
+# Legalization keeps a free site on each side of every cell. Without it, the
+# voter, the engines' bin inputs and the lane ends reached 95 to 100% local
+# density after the tree and repair, and detailed routing left 17,000
+# violations after its first pass.
+set cell_padding_sites 1
+set global_padding_sites 2            ;# the global placer's cell inflation
 set scan_chain_count 16
 set scan_ring_chain 15
 set scan_excluded_pattern *sync_stage*
@@ -80,7 +86,16 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Global routing takes M2 and M3 down to 40% and 55% of their tracks and the
+# upper layers to 80%. With 0.25 on every layer it filled M2 to 45% and M3 to
+# 40% but M5 to M7 to under 14%, and detailed routing then left 17,000
+# violations after its first pass, nearly all on M2 and M3, where the cell
+# pins are reached.
+set route_adjustments {M2 0.60 M3 0.45 M4 0.20 M5 0.20 M6 0.20 M7 0.20}
+set route_thread_count 14             ;# detailed routing runs alone
+# A first pass may stop the router early (ROUTE_END_ITERATION=1) to get a
+# database whose markers can be read.
+set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 20}]
 
 # FILL
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
