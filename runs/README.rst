@@ -15,3 +15,8 @@ together.
    "six engines, 420ddeb", "placement", "0 (worst +30.5)", "0", "not run", "not run", "not run", "9,711", "place-six-engines.rst"
    "six engines, 0aaa19c", "clock tree", "+7.4", "0", "-2.4 (FF)", "", "", "11,025", "route-first.rst"
    "six engines, 0aaa19c", "global route", "+0.2", "0", "-0.4 (FF)", "0", "not run", "11,065", "route-first.rst"
+   "six engines, 67b887b", "detailed route, stopped in pass 2", "", "", "", "", "17,081 after pass 1", "11,065", "route-dense.rst"
+   "padded, 800797e at 0.25 on every layer", "clock tree", "+0.9", "0", "-3.3 (FF)", "", "", "11,076", "route-dense.rst"
+   "padded, 800797e at 0.25 on every layer", "global route", "+0.2", "0", "-0.2 (FF)", "0", "not run", "11,123", "route-dense.rst"
+   "padded, 800797e at 0.25 on every layer", "detailed route, stopped in pass 2", "", "", "", "", "16,920 after pass 1", "11,123", "route-dense.rst"
+   "padded, 800797e", "global route", "+1.2", "0", "-0.8 (FF)", "0", "not run", "11,118", "route-dense.rst"

@@ -92,6 +92,12 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "the tester holds both resets inactive while it shifts; the synchronizer flops are off the chains"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[31]"]
+reason = "bit 31 of the result word is zero by the interface note's result word format"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

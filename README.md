@@ -14,32 +14,34 @@ block is one flat level, `fcl`, with full scan in 16 chains.
 
 ![Placed block, six engines](runs/place-six-engines.png)
 
-The picture is the placed block at six engines (`make image-placed`): lane
-RAMs in two staggered columns at 40% of the width, tree RAMs in two columns at
-80%, all facing west. It is not routed yet.
+The picture is the placed block at six engines (`make image-placed`, before
+the cell padding of `runs/route-dense.rst`): lane RAMs in two staggered
+columns at 40% of the width, tree RAMs in two columns at 80%, all facing west.
 
 ## Targets and results
 
-The block is not signed off: no full `signoff` run has been made yet, and
-detailed routing is still to come. The figures below name the run or record that made
-them.
+The block is not signed off. Detailed routing does not converge yet
+(`runs/route-dense.rst`), so there is no routed database, GDS or full
+`signoff` run. The figures below name the run or record that made them; the
+timing figures rest on estimated parasitics and on the RAMs' typical-only
+Liberty, so they are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 1,060 Mrecords/s | 1,062 Mrecords/s | bench `+test=workload` through `signoff --only bench` |
 | Latency | at most 18 cycles without backpressure | 16 cycles, 17 after a stall | bench, all runs |
-| Core clock, setup at SS with OCV | 941 ps | +0.2 ps at global route with the clock tree, estimated parasitics | `runs/route-first.rst` |
-| Hold at SS and FF | 8 ps uncertainty | -0.4 ps at FF on 2 endpoints, global route, estimated parasitics | `runs/route-first.rst` |
+| Core clock, setup at SS with OCV | 941 ps | +1.2 ps at global route with the clock tree | `runs/route-dense.rst` |
+| Hold at SS and FF | 8 ps uncertainty | -0.8 ps at FF on 1 endpoint, global route | `runs/route-dense.rst` |
 | Ring clock | 5 ns, asynchronous | +2,063.6 ps, placed | `runs/place-six-engines.rst` |
 | I/O budgets | 425, 470 and 2,250 ps | in the SDC, `signoff --early` sdc and constrained PASS | CI |
-| Modes, scan | func and shift, 16 chains | 16 chains of 783 to 784 flops and a ring chain of 148, shifted clean on the placed netlist | `make scan-sim` |
-| SLVT share | at most 28% | 0% at placement | `make check-layout` on the placed database |
-| Outline | 1.25:1 at 50% | core 147.9 x 118.3 um, 1.250, 50.0% at the start, 55.5% placed | `runs/place-six-engines.rst` |
-| M7 reservation | a third of the tracks | 33.5% of the M7 tracks in three bands, placed | `make check-floorplan` |
+| Port register skew | near the mean arrival (sign-off bar: 5% of the period) | 19.5 ps from the mean at SS (limit 47 ps), RAM clock pins 30.4 ps | `make clock-skew`, `runs/route-dense.rst` |
+| Modes, scan | func and shift, 16 chains | 15 chains of 783 to 784 flops and a ring chain of 148, shifted clean on the global-route netlist | `scripts/scan_sim.sh` |
+| SLVT share | at most 28% | 0% at global route | stage report |
+| Outline | 1.25:1 at 50% | core 147.9 x 118.3 um, 1.250, 49.9% at the start, 55.6% placed | `scripts/check_floorplan.tcl` |
+| M7 reservation | a third of the tracks | 33.5% of the M7 tracks in three bands, placed | `scripts/check_floorplan.tcl` |
 | Static IR drop | 2.4% at peak (3% at 1.25 x) | 1.47%, grid-only estimate with 80 mW spread evenly | `make ir-grid` |
 | Size | about 50,000 cells, 13 SRAMs | 44,502 cells at synthesis, 14 RAMs (six engines) | `runs/sizing.rst` |
-| MBIST | passing on the final netlist | passing on the RTL; netlist runs not yet made on the current RTL | bench `+test=mbist` |
-
+| MBIST | passing on the final netlist | passing on the synthesized and the global-route netlists | `signoff --only gatesim`, `runs/route-dense.rst` |
 
 ## Documents
 
