@@ -1,9 +1,10 @@
 Detailed route does not converge
 ================================
 
-Three detailed routes of the six-engine block were started and stopped. None
-reached a routed database, so fill, the final views, the GDS and the full
-sign-off run are still to come.
+Four detailed routes of the six-engine block were made. Three were stopped,
+and the fourth was limited to one pass. None reached a clean routed database,
+so fill, the final views, the GDS and the full sign-off run are still to
+come.
 
 First route, unpadded
 ---------------------
@@ -87,9 +88,35 @@ cells, 8,897 um2, no SLVT).
   M6              345017         46911           13.60%             0 /  0 /  0
   M7              208243         12732            6.11%             0 /  0 /  0
 
-Its detailed route (``ROUTE_END_ITERATION=0``, one pass) counted 2,753
-violations at 30% of the first pass, where the padded route at 0.25 had
-3,539, and it reached that point in 6 minutes instead of 7.
+Its detailed route (``ROUTE_END_ITERATION=0``, one pass, 14 threads, partly
+beside a CI run) left 14,109 violations, 7,074 of them on M2 where the route
+at 0.25 had 9,817:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 14109.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  EOL                  0    313      0     73      0    102      0     11      0      1      0      3
+  Metal Spacing       57    221      0    762      0    384      0    142      0     14      0      4
+  Recheck             20   3272      0   2378      0    682      0    107      0     17      0      1
+  Short                0    604     19    264     23    323     25    132      7     44      0     13
+  eolKeepOut           0   2664      0    313      0    540      0     72      0      9      0      9
+  [INFO DRT-0267] cpu time = 12:19:57, elapsed time = 01:05:33, memory = 17534.26 (MB), peak = 20578.18 (MB)
+
+The markers (``build/fcl/reports/5_2_route_drc.rpt``) are spread over the
+whole block, 400 to 1,500 in each 10 um column and at most 205 in any 10 um
+square, and only 526 of the 12,451 that name their nets involve VDD or VSS.
+So they are the router's ordinary first-pass conflicts between signal wires,
+and a third of them are rechecks left for the next pass, not faults of the
+grid or of a few dense places. What binds is the time of each pass: the
+second pass of the first route ran at about two hours on eight threads. The
+next route must be started at the beginning of a working day, with the
+router's 20 passes, and its markers read after each few passes.
+
+With extracted parasitics and these markers still in place, the routed
+database read +21.2 ps of setup at SS and -3.6 ps of hold at FF on 153
+endpoints (``build/fcl/reports/5_2_route_timing.txt``). That figure is an
+estimate, since shorts and opens remain.
 
 Clock tree check
 ----------------

@@ -20,9 +20,9 @@ columns at 40% of the width, tree RAMs in two columns at 80%, all facing west.
 
 ## Targets and results
 
-The block is not signed off. Detailed routing does not converge yet
-(`runs/route-dense.rst`), so there is no routed database, GDS or full
-`signoff` run. The figures below name the run or record that made them; the
+The block is not signed off. Detailed routing has not converged yet: one
+pass leaves 14,109 router markers (`runs/route-dense.rst`), so there is no
+clean routed database, GDS or full `signoff` run. The figures below name the run or record that made them; the
 timing figures rest on estimated parasitics and on the RAMs' typical-only
 Liberty, so they are estimates.
 
