@@ -15,14 +15,37 @@ ENGINES ?= $(shell sed -n 's/^ *parameter int ENGINES = \([0-9]*\).*/\1/p' rtl/f
 ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_area.script
 THREADS := 8
 
+# CONTENT STAMPS
+# The stages follow the content of their sources, not the dates of a fresh
+# checkout: each source has a checksum file in the build, rewritten only when
+# the content changes, and the stages depend on those files.
+STAMPS := $(BUILD)/stamps
+source = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SETUP := flow/fcl/setup.tcl flow/lib/flow.tcl
+SETUP := $(call source,flow/fcl/setup.tcl flow/lib/flow.tcl)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 export TMPDIR := /tmp
 export BUILD_DIR := $(BUILD)
 
 .PHONY: synth floorplan pdn ir-grid bumps check-bumps place cts grt route eco final gds image all ci ci-flow signoff \
-        check-floorplan check-floorplan-bad clock-skew clock-skew-bad signoff-early image-placed clean
+        check-floorplan check-floorplan-bad clock-skew clock-skew-bad signoff-early image-placed ram-libs clean
+
+# RAM VIEWS FOR SIGN-OFF
+# Timing views of the RAMs without their placeholder power, which sign-off
+# replaces by the specification's figures.
+RAM_LIBS := $(BUILD)/ram_libs/fakeregfile_32x46.lib $(BUILD)/ram_libs/fakeregfile_64x64.lib
+
+$(BUILD)/ram_libs/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(call source,scripts/ram_power_lib.py)
+	@mkdir -p $(@D)
+	python3 scripts/ram_power_lib.py $< $@.tmp
+	mv $@.tmp $@
+
+ram-libs: $(RAM_LIBS)
 
 # SYNTHESIS
 # The engine count is kept in a stamp file, so a new ENGINES value rebuilds.
@@ -30,7 +53,7 @@ $(BUILD)/engines.txt: FORCE
 	@mkdir -p $(BUILD)
 	@echo $(ENGINES) | cmp -s - $@ || echo $(ENGINES) > $@
 
-$(BUILD)/1_synth.v: $(RTL_FILES) design.json flow/synth.tcl $(SETUP) $(BUILD)/engines.txt
+$(BUILD)/1_synth.v: $(call source,$(RTL_FILES)) $(call source,design.json) $(call source,flow/synth.tcl) $(SETUP) $(BUILD)/engines.txt
 	@mkdir -p $(LOGS)
 	ENGINES=$(ENGINES) RTL_FILES="$(RTL_FILES)" ABC_SCRIPT=$(ABC_SCRIPT) SYNTH_NETLIST=$@.tmp \
 	    yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
@@ -40,10 +63,10 @@ $(BUILD)/1_synth.v: $(RTL_FILES) design.json flow/synth.tcl $(SETUP) $(BUILD)/en
 synth: $(BUILD)/1_synth.v
 
 # FLOORPLAN AND POWER GRID
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/fcl/floorplan.tcl flow/lib/scan.tcl $(SETUP)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(call source,flow/fcl/floorplan.tcl) $(call source,flow/lib/scan.tcl) $(SETUP)
 	$(OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/fcl/floorplan.tcl
 
-$(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_floorplan.odb flow/fcl/pdn.tcl $(SETUP)
+$(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_floorplan.odb $(call source,flow/fcl/pdn.tcl) $(SETUP)
 	$(OPENROAD) -log $(LOGS)/2_2_pdn.log flow/fcl/pdn.tcl
 
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -52,7 +75,7 @@ pdn: $(BUILD)/2_2_pdn.odb
 # BUMPS
 # The bump map and the sign-off sources are committed. They are written to
 # the build first and compared, so a stale copy fails the flow.
-$(BUILD)/bumps.csv $(BUILD)/fcl.bumps.toml &: $(BUILD)/2_2_pdn.odb scripts/bumps.tcl $(SETUP)
+$(BUILD)/bumps.csv $(BUILD)/fcl.bumps.toml &: $(BUILD)/2_2_pdn.odb $(call source,scripts/bumps.tcl) $(SETUP)
 	$(OPENROAD) -log $(LOGS)/bumps.log scripts/bumps.tcl
 
 bumps: $(BUILD)/bumps.csv $(BUILD)/fcl.bumps.toml
@@ -64,36 +87,36 @@ check-bumps: $(BUILD)/bumps.csv $(BUILD)/fcl.bumps.toml
 	diff -u signoff/fcl.bumps.toml $(BUILD)/fcl.bumps.toml || { echo "the committed power sources are stale: run make bumps"; exit 1; }
 
 # GRID-ONLY IR DROP
-$(REPORTS)/ir_grid.txt: $(BUILD)/2_2_pdn.odb flow/fcl/bumps.csv scripts/ir_grid.tcl $(SETUP)
+$(REPORTS)/ir_grid.txt: $(BUILD)/2_2_pdn.odb $(call source,flow/fcl/bumps.csv) $(call source,scripts/ir_grid.tcl) $(SETUP)
 	$(OPENROAD) -log $(LOGS)/ir_grid.log scripts/ir_grid.tcl
 
 ir-grid: check-bumps $(REPORTS)/ir_grid.txt
 
 # PLACEMENT
-$(BUILD)/3_1_global.odb: $(BUILD)/2_2_pdn.odb flow/fcl/global_place.tcl constraints/func.sdc $(SETUP)
+$(BUILD)/3_1_global.odb: $(BUILD)/2_2_pdn.odb $(call source,flow/fcl/global_place.tcl) $(call source,constraints/func.sdc) $(SETUP)
 	$(OPENROAD) -log $(LOGS)/3_1_global.log flow/fcl/global_place.tcl
 
-$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global.odb flow/fcl/scan.tcl flow/lib/scan.tcl constraints/func.sdc $(SETUP)
+$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global.odb $(call source,flow/fcl/scan.tcl) $(call source,flow/lib/scan.tcl) $(call source,constraints/func.sdc) $(SETUP)
 	$(OPENROAD) -log $(LOGS)/3_2_scan.log flow/fcl/scan.tcl
 
-$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb flow/fcl/place.tcl constraints/func.sdc $(SETUP)
+$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb $(call source,flow/fcl/place.tcl) $(call source,constraints/func.sdc) $(SETUP)
 	$(OPENROAD) -log $(LOGS)/3_place.log flow/fcl/place.tcl
 
 place: $(BUILD)/3_place.odb check-floorplan
 
 # CLOCK TREE
-CLOCK_DEPS := flow/fcl/eco.tcl flow/fcl/flow.sdc flow/lib/report.tcl constraints/func.sdc $(SETUP)
+CLOCK_DEPS := $(call source,flow/fcl/eco.tcl flow/fcl/flow.sdc flow/lib/report.tcl constraints/func.sdc) $(SETUP)
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/fcl/clock.tcl $(CLOCK_DEPS)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call source,flow/fcl/clock.tcl) $(CLOCK_DEPS)
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/fcl/clock.tcl
 
 cts: $(BUILD)/4_cts.odb $(REPORTS)/clock_skew_4_cts.txt
 
 # ROUTING
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/fcl/global_route.tcl $(CLOCK_DEPS)
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(call source,flow/fcl/global_route.tcl) $(CLOCK_DEPS)
 	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/fcl/global_route.tcl
 
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/fcl/route.tcl flow/fcl/flow.sdc flow/lib/report.tcl $(SETUP)
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call source,flow/fcl/route.tcl) $(call source,flow/fcl/flow.sdc) $(call source,flow/lib/report.tcl) $(SETUP)
 	$(OPENROAD) -log $(LOGS)/5_2_route.log flow/fcl/route.tcl
 
 grt: $(BUILD)/5_1_grt.odb
@@ -102,7 +125,7 @@ route: $(BUILD)/5_2_route.odb
 # ROUTED ECO
 # Timing repair on the extracted routed block, with only the changed nets
 # routed again.
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/fcl/route_eco.tcl $(CLOCK_DEPS)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(call source,flow/fcl/route_eco.tcl) $(CLOCK_DEPS)
 	$(OPENROAD) -log $(LOGS)/5_3_eco.log flow/fcl/route_eco.tcl
 
 eco: $(BUILD)/5_3_eco.odb
@@ -113,11 +136,11 @@ eco: $(BUILD)/5_3_eco.odb
 ROUTE_ECO ?= 1
 FILL_FROM := $(if $(filter 1,$(ROUTE_ECO)),5_3_eco,5_2_route)
 
-$(BUILD)/5_4_fill.odb: $(BUILD)/$(FILL_FROM).odb flow/fcl/fill.tcl $(SETUP)
+$(BUILD)/5_4_fill.odb: $(BUILD)/$(FILL_FROM).odb $(call source,flow/fcl/fill.tcl) $(SETUP)
 	FILL_FROM=$(FILL_FROM) $(OPENROAD) -log $(LOGS)/5_4_fill.log flow/fcl/fill.tcl
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.sdc &: \
-        $(BUILD)/5_4_fill.odb flow/fcl/final.tcl flow/lib/report.tcl constraints/func.sdc $(SETUP)
+        $(BUILD)/5_4_fill.odb $(call source,flow/fcl/final.tcl) $(call source,flow/lib/report.tcl) $(call source,constraints/func.sdc) $(SETUP)
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/fcl/final.tcl
 
 final: $(BUILD)/6_final.odb $(REPORTS)/clock_skew_6_final.txt
@@ -130,16 +153,18 @@ GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R,$(PLAT
             $(PLATFORM)/lef/fakeregfile_32x46.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 GDS_CELLS := $(foreach flavor,L R,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/lib/gds.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(call source,flow/lib/gds.py)
 	klayout -zz -rd design=$(DESIGN) -rd def_file=$(BUILD)/6_final.def -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
 	    -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='fakeregfile_.*' \
-	    -rd out_file=$@.tmp -r flow/lib/gds.py 2>&1 | tee $(LOGS)/6_gds.log
-	mv $@.tmp $@
+	    -rd out_file=$(BUILD)/6_final.tmp.gds -r flow/lib/gds.py 2>&1 | tee $(LOGS)/6_gds.log
+	mv $(BUILD)/6_final.tmp.gds $@
 
 gds: $(BUILD)/6_final.gds
 
-$(REPORTS)/layout.png: $(BUILD)/6_final.gds scripts/layout_image.py
-	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd width=800 -rd out_file=$@ -r scripts/layout_image.py
+# The routed picture shows the signal layers M2 to M7, one colour each.
+$(REPORTS)/layout.png: $(BUILD)/6_final.gds $(call source,scripts/layout_image.py)
+	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd width=800 -rd show="20 30 40 50 60 70" \
+	    -rd out_file=$@ -r scripts/layout_image.py
 
 image: $(REPORTS)/layout.png
 
@@ -148,12 +173,12 @@ image: $(REPORTS)/layout.png
 $(BUILD)/3_place.def: $(BUILD)/3_place.odb
 	echo "read_db $<; write_def $@" | $(OPENROAD) -log $(LOGS)/3_place_def.log
 
-$(BUILD)/3_place.gds: $(BUILD)/3_place.def flow/lib/gds.py
+$(BUILD)/3_place.gds: $(BUILD)/3_place.def $(call source,flow/lib/gds.py)
 	klayout -zz -rd design=$(DESIGN) -rd def_file=$< -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
 	    -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='fakeregfile_.*' \
 	    -rd out_file=$@ -r flow/lib/gds.py
 
-$(REPORTS)/layout_placed.png: $(BUILD)/3_place.gds scripts/layout_image.py
+$(REPORTS)/layout_placed.png: $(BUILD)/3_place.gds $(call source,scripts/layout_image.py)
 	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd width=800 -rd out_file=$@ -r scripts/layout_image.py
 
 image-placed: $(REPORTS)/layout_placed.png
@@ -166,15 +191,15 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
               $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).gds
-VIEW_DEPS := $(BUILD)/6_final.odb flow/fcl/views.tcl $(SETUP)
+VIEW_DEPS := $(BUILD)/6_final.odb $(call source,flow/fcl/views.tcl) $(SETUP)
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the models read a copy of the function constraints without it. The rule
 # fails when the copy is unchanged or still drives a port.
-$(VIEWS)/func_undriven.sdc: constraints/func.sdc
+$(VIEWS)/func_undriven.sdc: $(call source,constraints/func.sdc)
 	@mkdir -p $(VIEWS)
-	sed '/^ *set_driving_cell /d' $< > $@.tmp
-	if cmp -s $< $@.tmp || grep -q set_driving_cell $@.tmp; then echo "no set_driving_cell line dropped from $<"; exit 1; fi
+	sed '/^ *set_driving_cell /d' constraints/func.sdc > $@.tmp
+	if cmp -s constraints/func.sdc $@.tmp || grep -q set_driving_cell $@.tmp; then echo "no set_driving_cell line dropped from constraints/func.sdc"; exit 1; fi
 	mv $@.tmp $@
 
 $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_DEPS) $(VIEWS)/func_undriven.sdc
@@ -183,7 +208,7 @@ $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_DEPS) $(VIEWS)/func_u
 
 # The constraint views are written from the sign-off corners with their
 # port delays resolved, so they read without the sign-off scripts.
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef $(VIEW_DEPS)
+$(VIEWS)/$(DESIGN)_%.sdc: $(call source,constraints/%.sdc) $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef $(VIEW_DEPS)
 	VIEW=$* VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(LOGS)/views_$*.log flow/fcl/views.tcl
 
 $(VIEWS)/$(DESIGN).lef: $(VIEW_DEPS)
@@ -204,7 +229,7 @@ views: $(VIEW_FILES)
 # CLOCK SKEW
 # Port registers and RAM clock pins against the mean register arrival, at
 # every corner: estimated after the tree, extracted on the final database.
-SKEW_DEPS := scripts/clock_skew.tcl constraints/func.sdc $(SETUP)
+SKEW_DEPS := $(call source,scripts/clock_skew.tcl constraints/func.sdc) $(SETUP)
 
 $(REPORTS)/clock_skew_4_cts.txt: $(BUILD)/4_cts.odb $(SKEW_DEPS)
 	SKEW_DB=$< SKEW_REPORT=$@ $(OPENROAD) -log $(LOGS)/clock_skew_4_cts.log scripts/clock_skew.tcl
@@ -251,7 +276,7 @@ ci-flow: $(BUILD)/3_2_scan.odb check-bumps $(REPORTS)/ir_grid.txt
 
 # The README's test command. Any failing step stops the run, and the last
 # line counts the steps.
-ci:
+ci: $(RAM_LIBS)
 	signoff run signoff/fcl.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan check-floorplan-bad CHECK_STAGE=3_2_scan
@@ -260,7 +285,7 @@ ci:
 	@echo "ci: 5 passed, 0 failed"
 
 EARLY_STAGE ?= 3_place
-signoff-early: $(BUILD)/$(EARLY_STAGE).odb
+signoff-early: $(BUILD)/$(EARLY_STAGE).odb $(RAM_LIBS)
 	signoff run signoff/fcl.toml --early $(BUILD)/$(EARLY_STAGE).odb --out build/signoff-early
 
 # SIGN-OFF
@@ -269,7 +294,7 @@ signoff-early: $(BUILD)/$(EARLY_STAGE).odb
 # and the target fails if any of them failed.
 OWN_CHECKS := scan-sim xcheck-netlist check-layout $(REPORTS)/clock_skew_6_final.txt
 
-signoff: gds views image
+signoff: gds views image $(RAM_LIBS)
 	failed=""; \
 	signoff run signoff/fcl.toml || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \

@@ -40,13 +40,17 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # MACROS
+# The RAMs' views are the kit's, with the placeholder power tables removed
+# (make ram-libs), since power counts the specification's RAM figures.
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.v"]
+lib = "build/fcl/ram_libs/fakeregfile_32x46.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
+lib = "build/fcl/ram_libs/fakeregfile_64x64.lib"
 
 # CROSSINGS
 # The ring node raises request once its request registers are loaded, and
@@ -112,3 +116,6 @@ reason = "the flow swaps the flops for SDFH cells and stitches 16 chains after g
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+# The specification's RAM power at one read each cycle, for IR.
+macro_mw.fakeregfile_32x46 = 1.5
+macro_mw.fakeregfile_64x64 = 2.5

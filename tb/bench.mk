@@ -11,7 +11,7 @@ BENCH_BIN := $(BENCH_DIR)/obj/fcl_tb_sim
 cases:
 	$(PYTHON) model/gen_cases.py --engines $(ENGINES) --out tests/cases
 
-bench:
+bench: $(RAM_LIBS)
 	signoff run signoff/fcl.toml --only lock,design,bench --out $(BENCH_DIR)/signoff
 
 # PLAIN VERILATOR RUN

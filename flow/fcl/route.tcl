@@ -9,7 +9,16 @@ read_constraints $flow_sdc
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+# The router writes drt_iterN.odb in the working directory after each pass, so
+# a run that is stopped still leaves its last pass.
+set drc_report [file normalize $report_dir/5_2_route_drc.rpt]
+set start_dir [pwd]
+file mkdir $build_dir/route_passes
+cd $build_dir/route_passes
+set_debug_level DRT snapshot 1
+detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+cd $start_dir
 
 write_report $report_dir/5_2_route_drc.txt \
     "detailed route: [count_drc_markers $report_dir/5_2_route_drc.rpt] markers left"

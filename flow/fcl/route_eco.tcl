@@ -10,6 +10,8 @@ set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# The resizer still needs wire RC for the buffers that it adds (RSZ-0089).
+set_parasitics_estimate
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_2_route.spef }
 set block [ord::get_db_block]
 

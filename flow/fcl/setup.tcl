@@ -92,11 +92,17 @@ set pin_layer_vertical M5
 # violations after its first pass, nearly all on M2 and M3, where the cell
 # pins are reached.
 set route_adjustments {M2 0.60 M3 0.45 M4 0.20 M5 0.20 M6 0.20 M7 0.20}
-set route_thread_count 14             ;# detailed routing runs alone
-# A first pass may stop the router early (ROUTE_END_ITERATION=1) to get a
-# database whose markers can be read.
+set route_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 14}]
+# The router runs passes 0 to ROUTE_END_ITERATION, so 0 gives its first pass
+# alone. ROUTE_THREADS leaves cores to other work beside a route.
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 20}]
 
 # FILL
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# The filler placer fills each gap with cells of its neighbours' threshold
+# implant, so both libraries in use give fillers.
+set filler_cells {}
+foreach flavor {R L} {
+    foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${filler}_ASAP7_75t_$flavor
+    }
+}
