@@ -110,3 +110,9 @@ Power
   block is held to 2.4% at its measured peak, so the package and bumps are
   not inside the block's figure. At the chip the levels' drops add, so the
   top's share must come out of what the block leaves.
+- The peak-load IR report is written by ``signoff`` to
+  ``build/signoff/fcl/ir/`` (``VDD.log`` and ``VSS.log`` with the summary,
+  and each pin's voltage in ``VDD.voltage.csv`` and ``VSS.voltage.csv``).
+  The first full pass read 2.10% on VDD and 1.80% on VSS at 56.1 mW, with
+  the RAMs counted at the specification's 1.5 and 2.5 mW
+  (``runs/first-signoff.rst``). That leaves the top 0.3% of the 2.4%.

@@ -259,6 +259,16 @@ Data flows west to east along the horizontal layers M2, M4 and M6.
 - The RAMs are placed by a script that finds them by master name and orders
   them by lane and engine index (``flow/fcl/floorplan.tcl``).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit b4845f1, its last change, since the first full
+pass to GDS (run record ``runs/first-signoff.rst``) called for no RTL change.
+The outline is fixed with it: a die of 152.172 x 122.580 um (18,653 um2) and
+a core of 147.85 x 118.26 um, at 49.9% utilization at the start and 64.3%
+in the routed block of that pass. After the freeze an RTL change needs a
+reason from a report, a review or a failing test.
+
 Routing and power
 -----------------
 
@@ -300,6 +310,12 @@ density of the kit's reference grid, so the M8 and M9 meshes are wide and
 nearly full. A grid-only drop check with the real bump map and 80 mW spread
 evenly runs after the power grid is built (``make ir-grid``) against a budget
 of 16 mV.
+
+Sign-off counts the RAMs at the specification's figures and not by the kit's
+placeholder RAM views, whose power tables give about 7.8 mW a RAM. The first
+full pass measured 56.1 mW on the workload (27.7 mW in the RAMs, 11.5 mW in
+the clock network) and a drop of 2.10% on VDD and 1.80% on VSS, the worst
+at clock buffers beside the RAMs (run record ``runs/first-signoff.rst``).
 
 Clocking
 --------
