@@ -107,7 +107,7 @@ place: $(BUILD)/3_place.odb check-floorplan
 # CLOCK TREE
 CLOCK_DEPS := $(call source,flow/fcl/eco.tcl flow/fcl/flow.sdc flow/lib/report.tcl constraints/func.sdc) $(SETUP)
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call source,flow/fcl/clock.tcl) $(CLOCK_DEPS)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call source,flow/fcl/clock.tcl flow/lib/scan_order.tcl) $(CLOCK_DEPS)
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/fcl/clock.tcl
 
 cts: $(BUILD)/4_cts.odb $(REPORTS)/clock_skew_4_cts.txt

@@ -203,8 +203,11 @@ Test
   within 5%, and chain 15 holds the ``ring_clk`` domain, so no chain crosses a
   clock and no lockup latch is needed.
 - Flops are swapped for SDFH cells and stitched by location after global
-  placement. SDFH has only an inverted output, so a chain may invert, and the
-  shift simulation allows for it.
+  placement, each chain a column of the core. Once the clock tree is built,
+  each chain keeps its flops and takes them leaf by leaf, so that neighbours
+  on a chain share a clock leaf and their scan inputs need few hold buffers.
+  SDFH has only an inverted output, so a chain may invert, and the shift
+  simulation allows for it.
 - Every clock gate takes ``scan_en`` on its test enable. The RAMs are not
   scanned. MBIST covers them.
 - MBIST runs March C- on all RAMs at once: up (w0), up (r0, w1), up (r1, w0),

@@ -2,6 +2,7 @@ source flow/fcl/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/report.tcl
 source flow/fcl/eco.tcl
+source flow/lib/scan_order.tcl
 set_thread_count $thread_count
 
 open_stage 3_place {slow fast}
@@ -147,6 +148,10 @@ while {1} {
     set previous $offset
 }
 detailed_placement
+
+# SCAN ORDER
+scan_reorder $report_dir/scan_chains.txt
+
 estimate_parasitics -placement
 report_stage_timing 4_cts_before_repair {slow fast}
 
