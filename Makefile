@@ -190,7 +190,8 @@ all: gds image final cts
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-              $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).gds
+              $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).gds \
+              $(VIEWS)/$(DESIGN)_scan_chains.txt
 VIEW_DEPS := $(BUILD)/6_final.odb $(call source,flow/fcl/views.tcl) $(SETUP)
 
 # write_timing_model counts the clock port's driving cell into every arc, so
@@ -222,6 +223,11 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.v
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# The clock stage writes the last chain order.
+$(VIEWS)/$(DESIGN)_scan_chains.txt: $(BUILD)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(REPORTS)/scan_chains.txt $@
 
 .PHONY: views
 views: $(VIEW_FILES)

@@ -25,6 +25,7 @@ fcl_{slow,typical,      parasitics of the routed block
 fast}.spef
 fcl_func.sdc            function constraints as sign-off reads them
 fcl_shift.sdc           scan shift constraints
+fcl_scan_chains.txt     scan chain order, scan_in first, one line a flop
 ======================  ==========================================================
 
 - Each timing model is written in a session with only its own corner

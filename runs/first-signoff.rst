@@ -176,7 +176,9 @@ On the final netlist and database:
   clock_skew: every port register and RAM clock pin within its limit
 
 ``make check-layout-bad`` refused its damaged copy of this routed database
-(SLVT share, metal on M8, a wire in an M7 band). The skew check at SS, TT
+(SLVT share, metal on M8, a wire in an M7 band), ``make scan-sim-bad`` its
+damaged copy of the final netlist and chain report, and ``make xcheck-bad``
+the RTL without the credit reset. The skew check at SS, TT
 and FF read the port registers within 21.1, 16.0 and 13.3 ps of the mean
 and the RAM clock pins within 29.8, 21.2 and 16.5 ps.
 
