@@ -25,10 +25,15 @@ The block is not signed off. The first full pass (`runs/first-signoff.rst`)
 took it to GDS through one detailed-route pass, without the routed ECO, and
 ran `signoff` on it in both modes at SS, TT and FF. Routing has not
 converged, so routing, DRC and LVS (shorts), hold on 153 endpoints
-and slew on two pins stand open in `signoff/pending`. IR drop passes. Every figure below
-names the run that made it. Timing rests on the RAMs' typical-only Liberty
-and power on the specification's RAM figures, so those figures are
-estimates.
+and slew on two pins stand open in `signoff/pending`. IR drop passes. Every
+figure below comes from that pass, by the check named beside it. Timing
+rests on the RAMs' typical-only Liberty and power on the specification's RAM
+figures, so those figures are estimates.
+
+Since that pass, the clock stage reorders each scan chain by clock leaf. At
+global route that removed 1,768 cells, most of them hold buffers, and the
+last hold miss (`runs/scan-reorder.rst`). It has not been routed in detail
+yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
