@@ -4,11 +4,10 @@ First full pass to GDS and sign-off
 The padded flow of ``runs/route-dense.rst`` was taken from its one-pass
 detailed route to GDS and through the whole ``signoff`` run, as
 ``make signoff ROUTE_END_ITERATION=0 ROUTE_ECO=0`` at commit f515112 would
-make it: fill, the
-final netlist and parasitics, the GDS, the hand-off views, ``signoff run
-signoff/fcl.toml --record`` in modes func and shift at SS, TT and FF, and
-the project's own checks. The routed ECO was left out, because the router
-had not converged.
+make it: fill, the final netlist and parasitics, the GDS, the hand-off
+views, ``signoff run signoff/fcl.toml --record`` in modes func and shift at
+SS, TT and FF, and the project's own checks. The routed ECO was left out,
+because the router had not converged.
 
 Route and final stage
 ---------------------
