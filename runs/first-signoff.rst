@@ -103,6 +103,33 @@ What fails
   0.32 ns at SS. Also for the routed ECO.
 - IR failed in the first run only, see below.
 
+Router markers by cell
+----------------------
+
+Half of the 14,109 markers (7,170) lie on M1, M2, V1 or V2, where the cell
+pins are reached. ``scripts/drc_markers_by_cell.py`` counts each of them
+against the cell under its centre
+(``build/fcl/reports/5_2_route_drc.rpt`` and ``build/fcl/6_final.def``):
+
+==========  =======  ======  ========
+Cell        Markers  Cells   Per cell
+==========  =======  ======  ========
+SDFHx1      2,599    11,899  0.22
+AO21x1      1,368    8,542   0.16
+AO221x1     324      186     1.74
+AND3x1      190      1,241   0.15
+AO32x1      189      327     0.58
+OA211x2     145      382     0.38
+INVx1       67       4,892   0.01
+NAND2x1     40       1,800   0.02
+==========  =======  ======  ========
+
+1,440 lie between cells. The scan flops carry the most, and a few complex
+gates (AO221x1, AO32x1, OA211x2, OA22x2) ten to a hundred times the rate of
+the simple ones, so their pins are hard to reach on M2 at this density.
+Keeping those gates out of synthesis and mapping the scan flops to a larger
+SDFH are the next things to judge at global route.
+
 Power and IR
 ------------
 
