@@ -23,3 +23,4 @@ together.
    "padded, 800797e", "detailed route, one pass", "+21.2", "0", "-3.6 (FF)", "", "14,109", "11,118", "route-dense.rst"
    "first full pass, padded", "final, one detailed-route pass, sign-off", "+13.4", "0", "-3.6 (FF)", "", "6,761 router rules, 638 shorts, 159 deck", "11,119", "first-signoff.rst"
    "scan reorder by clock leaf", "global route", "+1.0", "0", "0.0 (FF)", "0", "not run", "10,990", "scan-reorder.rst"
+   "scan reorder by clock leaf", "detailed route, stopped in pass 3", "", "", "", "", "13,982 after pass 1, 1,227 after pass 2", "10,990", "scan-reorder.rst"

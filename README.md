@@ -32,8 +32,9 @@ figures, so those figures are estimates.
 
 Since that pass, the clock stage reorders each scan chain by clock leaf. At
 global route that removed 1,768 cells, most of them hold buffers, and the
-last hold miss (`runs/scan-reorder.rst`). It has not been routed in detail
-yet.
+last hold miss (`runs/scan-reorder.rst`). Its detailed route fell from
+13,982 router markers after the first pass to 1,227 after the second, 104
+minutes later, and was stopped in the third.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
