@@ -76,3 +76,8 @@ min = 1060
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+# Outline fixed at RTL freeze: 1.25:1 at 50% starting utilization, a die of 152.172 x 122.580 um
+[[goal]]
+figure = "die_area_um2"
+max = 18654
