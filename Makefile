@@ -33,7 +33,7 @@ export TMPDIR := /tmp
 export BUILD_DIR := $(BUILD)
 
 .PHONY: synth floorplan pdn ir-grid bumps check-bumps place cts grt route eco final gds image all ci ci-flow signoff \
-        check-floorplan check-floorplan-bad clock-skew clock-skew-bad signoff-early image-placed ram-libs clean
+        check-floorplan check-floorplan-bad clock-skew clock-skew-bad signoff-early image-placed floorplan-image ram-libs clean
 
 # RAM VIEWS FOR SIGN-OFF
 # Timing views of the RAMs without their placeholder power, which sign-off
@@ -168,6 +168,15 @@ $(REPORTS)/layout.png: $(BUILD)/6_final.gds $(call source,scripts/layout_image.p
 
 image: $(REPORTS)/layout.png
 
+# The floorplan picture colours the cells by unit over the RAMs and the M7
+# bands, from a text dump of the final database. Cells that synthesis left
+# unnamed take the unit of most of their neighbours on small nets.
+$(REPORTS)/floorplan.png: $(BUILD)/6_final.odb $(call source,scripts/floorplan_dump.tcl scripts/floorplan_image.py)
+	FLOORPLAN_DB=$< FLOORPLAN_TEXT=$(BUILD)/floorplan.txt $(OPENROAD) -log $(LOGS)/floorplan_dump.log scripts/floorplan_dump.tcl
+	klayout -zz -rd dump=$(BUILD)/floorplan.txt -rd width=800 -rd out_file=$@ -r scripts/floorplan_image.py
+
+floorplan-image: $(REPORTS)/floorplan.png
+
 # The placed picture streams the placed database the same way, for a record
 # made before routing.
 $(BUILD)/3_place.def: $(BUILD)/3_place.odb
@@ -227,7 +236,7 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
 # The clock stage writes the last chain order.
 $(VIEWS)/$(DESIGN)_scan_chains.txt: $(BUILD)/6_final.odb
 	@mkdir -p $(VIEWS)
-	cp $(REPORTS)/scan_chains.txt $@
+	cp $(REPORTS)/scan_order.txt $@
 
 .PHONY: views
 views: $(VIEW_FILES)

@@ -3,7 +3,7 @@ CHECKS := build/checks
 CHECK_FROM := $(if $(BUILD),$(BUILD),build/fcl)
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 NETLIST ?= $(CHECK_FROM)/6_final.v
-CHAIN_REPORT ?= $(CHECK_FROM)/reports/scan_chains.txt
+CHAIN_REPORT ?= $(CHECK_FROM)/reports/scan_order.txt
 DB ?= $(CHECK_FROM)/6_final.odb
 RAM_MODELS := rtl/models/fakeregfile_32x46.v rtl/models/fakeregfile_64x64.v
 

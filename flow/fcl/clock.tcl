@@ -150,7 +150,7 @@ while {1} {
 detailed_placement
 
 # SCAN ORDER
-scan_reorder $report_dir/scan_chains.txt
+scan_reorder $report_dir/scan_chains.txt $report_dir/scan_order.txt
 
 estimate_parasitics -placement
 report_stage_timing 4_cts_before_repair {slow fast}

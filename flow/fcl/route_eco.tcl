@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_parasitics_estimate
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_2_route.spef }
 set block [ord::get_db_block]
+set start_time [clock seconds]
 
 # SNAPSHOT
 # Each cell's master and place, and each net's pin count, so that the nets
@@ -32,7 +33,7 @@ foreach net [$block getNets] {
 # Only new and resized cells may move in legalization, so every other placed
 # cell is locked around it and released after.
 global_route -start_incremental
-repair_block_timing
+repair_block_timing $routed_margins
 global_connect
 
 set locked {}
@@ -73,13 +74,20 @@ dict for {name net} $changed {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 write_report $report_dir/5_3_eco_nets.txt \
-    "route ECO: [dict size $changed] nets rerouted, [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added"
+    "route ECO: [dict size $changed] nets rerouted, $added cells added"
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-write_report $report_dir/5_3_eco_drc.txt \
-    "route ECO: [count_drc_markers $report_dir/5_3_eco_drc.rpt] markers left"
+# With nothing repaired the routed block is saved as it is, since the router
+# would still check every net of the block in its first passes.
+if {[dict size $changed] > 0} {
+    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    set result "[count_drc_markers $report_dir/5_3_eco_drc.rpt] markers left"
+} else {
+    set result "nothing repaired, route kept"
+}
+write_report $report_dir/5_3_eco_drc.txt "route ECO: $result, [expr {[clock seconds] - $start_time}] s"
 
 # CHECKS
 check_macros

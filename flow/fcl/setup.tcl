@@ -78,8 +78,6 @@ set flow_sdc flow/fcl/flow.sdc
 set clock_buffers BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set ram_clock_buffer BUFx24_ASAP7_75t_L
-set setup_margin 0                    ;# ps
-set hold_margin 0                     ;# ps
 
 # ROUTING
 set signal_layers M2-M7

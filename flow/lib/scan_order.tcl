@@ -4,10 +4,10 @@
 # and the leaves follow in the order of their first flop. Neighbours on one
 # leaf see almost no skew, so few scan inputs need hold buffers. Stitched by
 # location alone, 1,537 hold buffers drove a scan input.
-proc scan_reorder {report_file} {
+proc scan_reorder {stitched_file ordered_file} {
     set block [ord::get_db_block]
     set chains [dict create]
-    set channel [open $report_file]
+    set channel [open $stitched_file]
     foreach line [split [read $channel] \n] {
         if {![regexp {^([0-9]+) (\S+)$} $line -> chain name]} continue
         set inst [$block findInst $name]
@@ -15,7 +15,7 @@ proc scan_reorder {report_file} {
         dict lappend chains $chain $inst
     }
     close $channel
-    if {[dict size $chains] == 0} { error "scan_reorder: no chain in $report_file" }
+    if {[dict size $chains] == 0} { error "scan_reorder: no chain in $stitched_file" }
 
     set reordered [dict create]
     set transitions 0
@@ -61,7 +61,7 @@ proc scan_reorder {report_file} {
             set found 1
         }
     }
-    write_chain_report $reordered $report_file
+    write_chain_report $reordered $ordered_file
     puts "scan reorder: [dict size $reordered] chains, $transitions leaf changes along them, $removed unloaded buffers removed"
 }
 
