@@ -199,8 +199,9 @@ all: gds image final cts
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-              $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).gds \
-              $(VIEWS)/$(DESIGN)_scan_chains.txt
+              $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+              $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_scan_chains.txt $(VIEWS)/$(DESIGN)_bumps.csv \
+              $(VIEWS)/$(DESIGN)_ir.txt $(VIEWS)/$(DESIGN)_ir.png $(VIEWS)/$(DESIGN)_budgets.txt
 VIEW_DEPS := $(BUILD)/6_final.odb $(call source,flow/fcl/views.tcl) $(SETUP)
 
 # write_timing_model counts the clock port's driving cell into every arc, so
@@ -238,7 +239,50 @@ $(VIEWS)/$(DESIGN)_scan_chains.txt: $(BUILD)/6_final.odb
 	@mkdir -p $(VIEWS)
 	cp $(REPORTS)/scan_order.txt $@
 
-.PHONY: views
+# The netlist with supply pins holds the same cells as the one without.
+$(VIEWS)/$(DESIGN)_pg.v: $(VIEW_DEPS)
+	@mkdir -p $(LOGS)
+	VIEW=netlist VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(LOGS)/views_netlist.log flow/fcl/views.tcl
+
+$(VIEWS)/$(DESIGN)_bumps.csv: $(VIEW_DEPS) $(call source,flow/fcl/bumps.csv)
+	@mkdir -p $(LOGS)
+	VIEW=bumps VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(LOGS)/views_bumps.log flow/fcl/views.tcl
+
+# PEAK-LOAD IR DROP
+$(VIEWS)/$(DESIGN)_ir.txt $(VIEWS)/$(DESIGN)_ir.png &: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN)_typical.spef \
+        $(VIEWS)/$(DESIGN)_bumps.csv $(RAM_LIBS) $(call source,scripts/ir_report.tcl constraints/func.sdc) $(SETUP)
+	IR_SPEF=$(VIEWS)/$(DESIGN)_typical.spef IR_BUMPS=$(VIEWS)/$(DESIGN)_bumps.csv IR_REPORT=$(VIEWS)/$(DESIGN)_ir.txt \
+	    IR_PICTURE=$(VIEWS)/$(DESIGN)_ir.png $(OPENROAD) -log $(LOGS)/views_ir.log scripts/ir_report.tcl
+
+# PORT BUDGETS
+MODEL_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+$(VIEWS)/$(DESIGN)_budgets.txt: $(MODEL_VIEWS) $(call source,scripts/view_budgets.py)
+	python3 scripts/view_budgets.py $@ $(MODEL_VIEWS)
+
+# Damaged copies of the models must be refused at exactly their faults: an
+# arc made too long at SS, an unclosed library at TT and a port dropped at FF.
+BUDGETS_BAD := $(BUILD)/tmp/views_bad
+
+views-budgets-bad: $(MODEL_VIEWS) $(call source,scripts/view_budgets.py)
+	@mkdir -p $(BUDGETS_BAD)
+	sed -f tests/cases/views/long_setup.sed $(VIEWS)/$(DESIGN)_slow.lib > $(BUDGETS_BAD)/$(DESIGN)_slow.lib
+	sed -f tests/cases/views/unclosed.sed $(VIEWS)/$(DESIGN)_typical.lib > $(BUDGETS_BAD)/$(DESIGN)_typical.lib
+	sed -f tests/cases/views/no_ring_frame.sed $(VIEWS)/$(DESIGN)_fast.lib > $(BUDGETS_BAD)/$(DESIGN)_fast.lib
+	for corner in $(VIEW_CORNERS); do \
+	    if cmp -s $(VIEWS)/$(DESIGN)_$$corner.lib $(BUDGETS_BAD)/$(DESIGN)_$$corner.lib; then echo "the $$corner copy is not damaged"; exit 1; fi; \
+	done
+	if python3 scripts/view_budgets.py $(BUDGETS_BAD)/budgets.txt $(foreach corner,$(VIEW_CORNERS),$(BUDGETS_BAD)/$(DESIGN)_$(corner).lib) \
+	        > $(BUDGETS_BAD)/budgets.log; then \
+	    echo "view_budgets passed damaged models"; exit 1; \
+	fi
+	grep -q '^FAIL  SS result ready setup: m_axis_tready counts [0-9.]* ps against 441.0 ps$$' $(BUDGETS_BAD)/budgets.txt
+	grep -q '^FAIL  .*_typical.lib: unparsed: library(fcl_TT) is not closed$$' $(BUDGETS_BAD)/budgets.txt
+	grep -q '^FAIL  FF ring_in_frame: missing, present at SS$$' $(BUDGETS_BAD)/budgets.txt
+	grep -q '^VIEW BUDGETS FAIL: ' $(BUDGETS_BAD)/budgets.txt
+	@echo "view_budgets refused the damaged models"
+
+.PHONY: views views-budgets-bad
 views: $(VIEW_FILES)
 
 # CLOCK SKEW

@@ -4,7 +4,11 @@ Integration notes
 The chip carries four copies of ``fcl``, one per pipeline. Each is a hard
 block of 152.172 x 122.580 um, built flat, with its own power grid up to M9
 and its own clock trees. These notes give what the top needs beyond the
-interface note (``interface.rst``).
+interface note (Interface).
+
+The measured figures come from the first full pass (run record "First full
+pass to GDS and sign-off") and each stands once, in a table that names its
+source, so that it can be brought to the final run in one place.
 
 Views
 -----
@@ -12,21 +16,33 @@ Views
 ``make views`` writes the hand-off views to ``build/fcl/views/`` from the
 final database.
 
-======================  ==========================================================
-File                    Contents
-======================  ==========================================================
-fcl.gds                 layout, streamed with KLayout and the platform's layer map
-fcl.lef                 abstract: outline, pins, obstructions, VDD and VSS pins on M9
-fcl.v                   final netlist, without filler, tap and decap cells
-fcl_slow.lib            timing model at SS, 0.63 V, 100 C (library ``fcl_SS``)
-fcl_typical.lib         timing model at TT, 0.70 V, 25 C (library ``fcl_TT``)
-fcl_fast.lib            timing model at FF, 0.77 V, 0 C (library ``fcl_FF``)
-fcl_{slow,typical,      parasitics of the routed block
-fast}.spef
-fcl_func.sdc            function constraints as sign-off reads them
-fcl_shift.sdc           scan shift constraints
-fcl_scan_chains.txt     scan chain order, scan_in first, one line a flop
-======================  ==========================================================
+==============================  ==============================================================  ======  ========================
+File                            Contents                                                        Target  Run
+==============================  ==============================================================  ======  ========================
+fcl.gds                         layout, streamed with KLayout and the platform's layer map      gds     first full pass
+fcl.lef                         abstract: outline, pins, obstructions, VDD and VSS pins on M9   views   first full pass
+fcl.v                           final netlist, without filler, tap and decap cells              final   first full pass
+fcl_pg.v                        the same netlist with VDD and VSS pins on every instance        views   first full pass database
+                                (the RAM Liberty has no supply pins, so a timer warns on the
+                                28 RAM supply connections)
+fcl_slow.lib                    timing model at SS, 0.63 V, 100 C (library ``fcl_SS``)          views   first full pass
+fcl_typical.lib                 timing model at TT, 0.70 V, 25 C (library ``fcl_TT``)           views   first full pass
+fcl_fast.lib                    timing model at FF, 0.77 V, 0 C (library ``fcl_FF``)            views   first full pass
+fcl_{slow,typical,fast}.spef    parasitics of the routed block                                  views   first full pass
+fcl_func.sdc                    function constraints as sign-off reads them                     views   first full pass
+fcl_shift.sdc                   scan shift constraints                                          views   first full pass
+fcl_scan_chains.txt             scan chain order, scan_in first, one line a flop                cts     first full pass
+fcl_bumps.csv                   bump pad centres in um from the die origin (its lower-left      views   first full pass database
+                                corner), VDD and VSS alternating on the 50 um pitch, each
+                                pad checked against the M9 straps of its net
+fcl_ir.txt                      static IR drop per rail at the peak workload, from the bump     views   first full pass database
+                                pads down, with its place, nearest instance and share of the
+                                2.4% limit, and the power used (standard cells by the timer
+                                with vectorless activity, RAMs at the specification's figures)
+fcl_ir.png                      drop map of VDD and VSS from 0 to the 16.8 mV limit             views   first full pass database
+fcl_budgets.txt                 each model's port arcs and clock insertion delay against the    views   first full pass database
+                                port budgets at every corner (``scripts/view_budgets.py``)
+==============================  ==============================================================  ======  ========================
 
 - Each timing model is written in a session with only its own corner
   loaded, so the fast model carries the fast clock-to-output.
@@ -47,73 +63,347 @@ fcl_scan_chains.txt     scan chain order, scan_in first, one line a flop
   written file does not carry and without which the reset paths to the ports
   are not timed.
 
-Pins and layers
----------------
+Outline and pins
+----------------
 
-- West edge, M4: ``s_axis_tdata`` in feature order from the north, with
-  ``s_axis_tuser``, ``s_axis_tvalid`` and ``s_axis_tready`` between features
-  3 and 4.
-- East edge, M4: ``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tready``.
-- North edge, M5: ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n`` and the
-  ring ports.
-- South edge, M5: ``scan_en``, ``scan_in`` and ``scan_out``.
-- Signals are routed on M2 to M7. M8 and M9 carry power only.
-- Three vertical M7 bands are left free of our metal for the buses that cross
-  the block. They run the full height of the block at x = 18.544 to 35.056,
-  67.824 to 84.336 and 117.104 to 133.616 um from the die origin, 16.512 um
-  each and together a third of the core width. The abstract shows no M7
-  obstruction inside them.
+The outline is a rectangle of 152.172 x 122.580 um with its origin at the
+lower left. The rows and RAMs fill the core, which runs from 2.160 to
+150.012 um in x and from 2.160 to 120.420 um in y. Each signal pin is a
+shape 0.024 um wide and 0.084 um deep on the die edge, on M4 on the west and
+east edges and on M5 on the north and south edges. The table gives the pin
+centres along the edge from the die origin (y on the west and east edges, x
+on the north and south edges), read from the final database of the first
+full pass. The abstract holds the exact shapes.
 
-Clocks and resets
------------------
+====================  ====  =====  =====  ===================  ==============================
+Pins                  Dir   Edge   Layer  Centres (um)         Order
+====================  ====  =====  =====  ===================  ==============================
+s_axis_tdata[127:0]   in    west   M4     116.748 to 5.868     bit 0 at the north, features 0
+                                                               to 3 above the handshake pins
+s_axis_tvalid         in    west   M4     63.516
+s_axis_tready         out   west   M4     63.324
+s_axis_tuser[23:0]    in    west   M4     63.132 to 59.052     bit 0 at the north
+m_axis_tvalid         out   east   M4     108.588
+m_axis_tready         in    east   M4     107.148
+m_axis_tdata[63:0]    out   east   M4     105.660 to 13.980    bit 0 at the north
+ring_in_frame         in    north  M5     64.092
+ring_in_data[7:0]     in    north  M5     65.196 to 72.876     bit 0 at the west
+ring_rst_n            in    north  M5     73.980
+ring_clk              in    north  M5     75.084
+clk                   in    north  M5     76.092
+rst_n                 in    north  M5     77.100
+ring_out_data[7:0]    out   north  M5     78.300 to 86.844     bit 0 at the west
+ring_out_frame        out   north  M5     88.092
+scan_in[14:0]         in    south  M5     6.108 to 144.060     chain 0 at the west, below the
+                                                               column of its chain
+scan_out[14:0]        out   south  M5     8.076 to 146.076     about 2 um east of its scan_in
+scan_en               in    south  M5     73.068
+scan_in[15]           in    south  M5     74.076               ring chain
+scan_out[15]          out   south  M5     78.108               ring chain
+====================  ====  =====  =====  ===================  ==============================
 
-- ``clk`` (941 ps) and ``ring_clk`` (5 ns) are asynchronous. In scan shift
-  both run at 10 ns.
-- The port budgets count from the mean clock arrival at the registers:
-  records 425 ps in, ``s_axis_tready`` 425 ps out, results 470 ps out and
-  ``m_axis_tready`` 470 ps in, ring pins 2.25 ns each way. The top's tree
-  must deliver ``clk`` to the neighbours' registers near the insertion delay
-  given in the timing model.
-- ``rst_n`` and ``ring_rst_n`` are asynchronous and may be driven from any
-  source. ``s_axis_tready`` and ``m_axis_tvalid`` fall within 441 ps of
-  ``rst_n`` falling, and ``ring_out_frame`` and ``ring_out_data`` go high
-  within one ring cycle of ``ring_rst_n`` falling.
-- After a core reset ``s_axis_tready`` stays low until the host sets
-  ``INGRESS_ENABLE`` over the ring.
+- Signals are routed on M2 to M7 and the clock trees on M4 to M7. M1
+  carries only cell pins and rails, and M8 and M9 carry only the supply
+  grid.
+- The top's wires cross the block only on M7, inside the bands below.
 
-Scan and memory test
---------------------
+M7 bands
+--------
 
-- 16 chains: chains 0 to 14 on ``clk``, 783 or 784 flops each, and chain 15
-  on ``ring_clk``. The flow writes the chain order to
-  ``build/fcl/reports/scan_chains.txt``. SDFH cells shift their scan input to
-  an inverted output, so a chain inverts the pattern when its flops and
-  inverters are odd in number. ``make scan-sim`` traces each chain's parity
-  in the final netlist.
-- ``scan_en`` is high for shift and low for capture and function. The tester
-  holds both resets inactive while it shifts, and the reset synchronizer
-  flops are not on any chain.
-- ``scan_out`` is not defined in function. Each bit follows the last flop of
-  its chain.
-- The RAMs are not on the chains. MBIST tests all 14 of them (March C-)
-  through ``CONTROL.MBIST_START`` and reports a fail bit for each RAM in
-  ``MBIST_RESULT`` (``interface.rst``, MBIST).
+Three vertical bands are kept free of our M7, signal and supply alike, for
+the parser buses that cross the block from north to south. Each is centred
+on a third of the core width and runs the full height of the die (y = 0 to
+122.580 um). Their edges are rounded outward to the M7 track grid, so
+together they hold a little over a third of the M7 tracks.
+
+======  ===========  ===========  ==========
+Band    x from (um)  x to (um)    Width (um)
+======  ===========  ===========  ==========
+west    18.544       35.056       16.512
+middle  67.824       84.336       16.512
+east    117.104      133.616      16.512
+======  ===========  ===========  ==========
+
+The coordinates are the M7 routing obstructions of the final database of
+the first full pass. On that database ``make check-layout`` counted 774 of
+the 2,310 M7 tracks free (33.5%), and the abstract has no M7 shape inside a
+band.
+
+Clocks
+------
+
+``clk`` (941 ps) and ``ring_clk`` (5 ns) enter on the north edge and are
+asynchronous to each other. In scan shift both run at 10 ns. ``clk`` feeds
+one tree, with the RAM clock pins and every clock gate at its leaves, and
+``ring_clk`` feeds a small tree of its own for the ring node. The block has
+no generated or divided clock, so the top delivers each clock to its own pin
+only.
+
+Insertion delay is the arrival at the register clock pins from the clock
+pin, midway between the early and late arrival, with the extracted
+parasitics and the function constraints. The port registers and the RAM
+clock pins must lie within 5% of the period from their clock's mean
+insertion (47.0 ps for ``clk``, 250 ps for ``ring_clk``).
+
+========  ======  ==============  ================  ==============  ===============
+Clock     Corner  Mean insertion  All registers     Port registers  RAM clock pins
+                  (ps)            (ps)              from the mean   from the mean
+                                                    (ps)            (ps)
+========  ======  ==============  ================  ==============  ===============
+clk       SS      351.9           314.9 to 394.0    21.1            29.8
+clk       TT      258.7           229.9 to 294.1    16.0            21.2
+clk       FF      207.0           182.7 to 239.1    13.3            16.5
+ring_clk  SS      84.1            79.7 to 87.8      4.4
+ring_clk  TT      62.2            58.4 to 65.7      3.7
+ring_clk  FF      50.2            46.5 to 53.7      3.5
+========  ======  ==============  ================  ==============  ===============
+
+The figures are from the clock skew report of the final stage of the first
+full pass (``make final``, which runs ``scripts/clock_skew.tcl`` on the final
+database with its SPEF). It counts 11,757 ``clk`` registers (272 of them
+port registers), 158 ``ring_clk`` registers (119 port registers) and the 28
+RAM clock pins. Because the port budgets count from the mean insertion, the
+top must clock the neighbours' registers that face our ports at our clock
+pin's arrival plus that mean, at each corner.
+
+Port timing
+-----------
+
+Every port delay counts from the mean clock arrival at our registers, and
+every input has a minimum delay of 0 ps, so a neighbour's output must not
+change before that mean arrival. Each input is taken as driven by
+BUFx2_ASAP7_75t_R, and each output drives 5 fF (10 fF on ``m_axis_tdata``
+and ``m_axis_tvalid``, whose consumer sits across a row).
+
+===============  ==============================  ========  ==========  =========  ========
+Interface        Ports                           Clock     Outside     Setup, SS  Hold, FF
+                                                           (ps)        (ps)       (ps)
+===============  ==============================  ========  ==========  =========  ========
+records          s_axis_tdata, s_axis_tuser,     clk       425 in      +90.2      +3.1
+                 s_axis_tvalid
+record ready     s_axis_tready                   clk       425 out     +79.2      +145.1
+result ready     m_axis_tready                   clk       470 in      +24.6      +5.2
+results          m_axis_tdata, m_axis_tvalid     clk       470 out     +150.6     +67.1
+ring in          ring_in_data, ring_in_frame     ring_clk  2,250 in    +2,077.8   +3.6
+ring out         ring_out_data, ring_out_frame   ring_clk  2,250 out   +2,455.2   +62.5
+scan in          scan_in                         chain     100 in      +587.6     +1.6
+scan out         scan_out                        chain     100 out     +642.4     +39.0
+===============  ==============================  ========  ==========  =========  ========
+
+The slack is that of OpenROAD's timer on the final database of the first
+full pass with its SPEF and the function constraints, setup at SS and hold
+at FF, on the paths between the ports and our registers. The reset paths to
+the ports are under Resets. In that pass sign-off's slack check passed its
+output setup and output hold items in both modes at SS, TT and FF.
+
+- ``m_axis_tready`` acts on the result register and the buffer in the same
+  cycle, so it has the least setup slack of any port.
+- The record inputs, ``ring_in`` and ``scan_in`` have only a few
+  picoseconds of hold margin at FF, so the top must not deliver them
+  earlier than the 0 ps minimum.
+- A scan port takes the clock of its chain (``ring_clk`` for chain 15). In
+  shift, ``scan_en``, ``scan_in`` and ``scan_out`` take 2,000 ps of the
+  10 ns cycle on each side, and the function ports keep their function
+  budgets.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and may be driven
+from any source. Each goes through its own synchronizer, so the logic
+behind it enters and leaves reset on its own clock. The full behaviour is in
+the interface note (Interface, section Resets).
+
+- ``rst_n`` forces ``s_axis_tready`` and ``m_axis_tvalid`` low as soon as it
+  falls, with no ``clk`` edge needed. The core logic leaves reset four
+  ``clk`` edges after ``rst_n`` rises, with ``INGRESS_ENABLE`` clear, so
+  ``s_axis_tready`` stays low until the host sets it over the ring.
+  ``s_axis_tready`` rises at the first ``clk`` edge after ``CONTROL`` takes
+  the write, and the first record can transfer at the edge after that. The ring keeps running, and a
+  ring access that starts more than five ``ring_clk`` cycles after ``rst_n``
+  rises is done normally.
+- ``ring_rst_n`` forces ``ring_out_frame`` high and ``ring_out_data`` to
+  0xFF as soon as it falls, until the ring logic leaves reset four
+  ``ring_clk`` edges after ``ring_rst_n`` rises. A frame whose byte 0
+  arrives in the first ring cycle after that is handled. Records and results
+  go on through a ring reset.
+- In scan shift the tester holds both resets inactive, and the synchronizer
+  flops are on no chain.
+
+Each forced port must settle within one cycle of its clock less its output
+budget and the setup uncertainty:
+
+=================================  ==========  =======  =======
+Path                               Bound (ps)  SS (ps)  FF (ps)
+=================================  ==========  =======  =======
+rst_n to s_axis_tready             486         412.8    216.5
+rst_n to m_axis_tvalid             441         319.6    161.8
+ring_rst_n to ring_out_data[7]     2,720       256.2    129.3
+=================================  ==========  =======  =======
+
+The delays are from OpenROAD's timer on the final database of the first
+full pass, as for the port timing above. ``ring_out_data[7]`` is the
+slowest of the ring outputs.
+
+Scan
+----
+
+The block has full scan in 16 chains of SDFH flops. Chains 0 to 14 hold the
+``clk`` domain and chain 15 the ``ring_clk`` domain, so no chain crosses a
+clock and none needs a lockup latch. The RAMs and the reset synchronizer
+flops are on no chain.
+
+- Shift: ``scan_en`` high, both clocks at 10 ns (100 MHz), both resets held
+  inactive. Every clock gate takes ``scan_en`` on its test enable, so every
+  flop is clocked.
+- Capture and function: ``scan_en`` low. In function ``scan_out`` is not
+  defined, although each bit follows the last flop of its chain.
+- An SDFH shifts its scan input to an inverted output, so a chain inverts
+  the pattern when its flops and inverters are odd in number.
+- The chain order, ``scan_in`` first and one flop a line, is written by the
+  flow to ``reports/scan_chains.txt`` and handed over as
+  ``fcl_scan_chains.txt``.
+
+=========  ========  =====  ===============
+Chain      Clock     Flops  Pattern
+=========  ========  =====  ===============
+0, 1       clk       783    inverted
+2          clk       784    not inverted
+3          clk       783    inverted
+4          clk       784    not inverted
+5, 6       clk       783    inverted
+7          clk       784    not inverted
+8          clk       783    inverted
+9          clk       784    not inverted
+10, 11     clk       783    inverted
+12         clk       784    not inverted
+13         clk       783    inverted
+14         clk       784    not inverted
+15         ring_clk  148    not inverted
+=========  ========  =====  ===============
+
+The chains are as ``make scan-sim`` traced and shifted them on the final
+netlist of the first full pass, with no mismatch (run record "MBIST and scan
+shift on the final netlist"). The clock stage has since reordered each
+chain by clock leaf. That keeps every chain's flops, so the lengths stand,
+and the pattern is to be read again from the final run.
+
+Memory test
+-----------
+
+MBIST runs March C- on all 14 RAMs at once, the eight lane RAMs (32x46) and
+the six tree RAMs (64x64). It is started and read over the ring, and the
+block has no test pins of its own for it. The host:
+
+1. clears ``INGRESS_ENABLE`` and waits for ``STATUS.IDLE``,
+2. writes 0x2 to ``CONTROL`` (``MBIST_START``),
+3. reads ``STATUS`` until ``MBIST_DONE`` is set,
+4. reads ``MBIST_RESULT``, in which bit ``i`` is set when lane RAM ``i``
+   failed and bit ``8+j`` when tree RAM ``j`` failed,
+5. writes the lane and tree tables again, since the test leaves every RAM
+   word at zero.
+
+The test takes about 640 ``clk`` cycles and ends within 1,000. The register and
+start rules are in the interface note (Interface, section MBIST).
+
+==================================  ============================================
+Result                              Final netlist of the first full pass
+==================================  ============================================
+``MBIST_DONE`` seen by the bench    between 552 and 648 cycles after the start
+``MBIST_RESULT``, no fault          0, all 14 bits clear
+``MBIST_RESULT``, one stuck bit     that RAM's bit alone, for each of the 14
+==================================  ============================================
+
+The results are from the testbench on the final netlist without delays, in
+sign-off's gatesim check and in the stuck-bit runs of the run record "MBIST
+and scan shift on the final netlist". The bench polls ``STATUS`` over the
+ring, so the first figure is a window and not the exact length.
 
 Power
 -----
 
-- One supply, VDD at 0.70 V, and VSS. Bumps sit on a 50 um pitch over the
-  block, VDD and VSS alternating, and their centres from the die origin are
-  in ``flow/fcl/bumps.csv``. The block's own M8 and M9 straps run under the
-  16 um bump pads.
-- The block's static drop is measured from the bump pads down, at the peak
-  workload. The specification allows 3% at 1.25 times peak power, and the
-  block is held to 2.4% at its measured peak, so the package and bumps are
-  not inside the block's figure. At the chip the levels' drops add, so the
-  top's share must come out of what the block leaves.
-- The peak-load IR report is written by ``signoff`` to
-  ``build/signoff/fcl/ir/`` (``VDD.log`` and ``VSS.log`` with the summary,
-  and each pin's voltage in ``VDD.voltage.csv`` and ``VSS.voltage.csv``).
-  The first full pass read 2.10% on VDD and 1.80% on VSS at 56.1 mW, with
-  the RAMs counted at the specification's 1.5 and 2.5 mW
-  (``runs/first-signoff.rst``). That leaves the top 0.3% of the 2.4%.
+The block has one supply, VDD at 0.70 V, and VSS. Its grid runs from the
+cell rails on M1 and M2 up to the M9 straps, which are the block's supply
+pins in the abstract and lie under the package bumps.
+
+======  ==========  ==========  ==========  ==============  =================================
+Layer   Direction   Width (um)  Pitch (um)  Straps, VDD     Use
+                                            and VSS
+======  ==========  ==========  ==========  ==============  =================================
+M1, M2  horizontal  0.018       0.54        219 and 220     follow-pin rails on every row
+M5      vertical    0.12        5.4                         core straps, and straps at 1.08 um
+                                                            over each RAM's M4 supply pins
+M6      horizontal  0.288       5.4         22 and 22       core straps
+M7      vertical    0.544       5.4         18 and 18       core straps, none in the M7 bands
+M8      horizontal  1.8         5.6         21 and 22       mesh
+M9      vertical    1.8         5.6         26 and 27       mesh and supply pins, y = 2.151
+                                                            to 120.429 um
+======  ==========  ==========  ==========  ==============  =================================
+
+The pitch is between straps of one net. Stacked vias join M2 to M5 where the
+rails cross the M5 straps, and via arrays join M6 to M7 and M7 to M8 at a
+cut pitch of 0.08 um and M8 to M9 at 0.114 um. The sizes are set in
+``flow/fcl/setup.tcl`` and ``flow/fcl/pdn.tcl``, and the strap counts are
+from the final database of the first full pass.
+
+Bumps
+~~~~~
+
+Nine bumps of 16 um square stand over the block on a 50 um grid centred on
+the die, VDD and VSS alternating with VDD at the lower left. The top must
+place them at these centres, because the block's drop is measured with its
+sources under them.
+
+=========  ============  ============  ============
+y (um)     x = 26.086    x = 76.086    x = 126.086
+=========  ============  ============  ============
+111.290    VDD (B2_0)    VSS (B2_1)    VDD (B2_2)
+61.290     VSS (B1_0)    VDD (B1_1)    VSS (B1_2)
+11.290     VDD (B0_0)    VSS (B0_1)    VDD (B0_2)
+=========  ============  ============  ============
+
+``flow/fcl/bumps.csv`` holds the same map. It is generated by
+``scripts/bumps.tcl`` from the power-grid database (``make bumps``), which
+also writes sign-off's sources, points 2 um apart on the M9 straps of the
+pad's net under each pad.
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows 3% at 1.25 times peak power, so the block is held
+to 2.4% (16.8 mV) at its measured peak workload. Its drop is taken from the
+bump pads down, so the package and bumps are not inside it. At the chip the
+levels' drops add, and the top's share must come out of what the block
+leaves.
+
+=====  ========  =========  =============  ==========================================
+Net    Drop (%)  Drop (mV)  Left of 2.4%   Worst point
+                            (mV)
+=====  ========  =========  =============  ==========================================
+VDD    2.10      14.7       2.1            clock buffer ``ram_clock_buffer_2`` at
+                                           (93.42, 82.89 um), beside the RAMs
+VSS    1.80      12.6       4.2            a clock buffer of engine 2
+=====  ========  =========  =============  ==========================================
+
+The drop is from sign-off's power and ir checks on the first full pass, at
+56.1 mW of workload power with each RAM counted at the specification's
+figure. The peak-load IR report is written to ``build/signoff/fcl/ir/``
+(``VDD.log`` and ``VSS.log`` with the summary, and each pin's voltage in
+``VDD.voltage.csv`` and ``VSS.voltage.csv``).
+
+Estimates
+---------
+
+The kit's RAM views are placeholders with a typical-only Liberty, and we
+use the specification's RAM power in place of their power tables. Figures
+that rest on them are estimates:
+
+- slack on every path to or from a RAM at SS and FF, although the RAMs carry
+  a 10% derate for this,
+- power and static drop, in which each 32x46 RAM counts 1.5 mW and each
+  64x64 RAM 2.5 mW at one read a cycle,
+- the MBIST results, which come from behavioural RAM models.
+
+The clock insertion, port timing and reset figures above do not pass
+through a RAM, but the RAM clock pins' offsets rest on the RAMs' pin loads
+in the same views.

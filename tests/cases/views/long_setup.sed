@@ -1,0 +1,3 @@
+/^    pin("m_axis_tready") {$/,/^    }$/{
+  /timing_type : setup_rising;/,/^      }$/s/values("[^"]*")/values("900.00000")/
+}

@@ -1,0 +1,1 @@
+/^    pin("ring_in_frame") {$/,/^    }$/d
