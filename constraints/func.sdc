@@ -85,14 +85,19 @@ set ::sta_preset_clear_arcs_enabled 1
 # is bounded by a set_max_delay below.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-# rst_n is asynchronous: its bound covers the recovery of its synchronizers
+# The clear arcs end at the synchronizers' unreset copy flops, so the resets
+# reach only the synchronizer flops and the port gates. The general bounds
+# therefore end at the synchronizer flops, and the ports keep their own
+# bounds below.
+set reset_synchronizers [get_cells *reset_sync.sync_stage*_reg]
+# rst_n is asynchronous. Its bound covers the recovery of its synchronizers
 # in both domains within one core cycle, and removal is not timed.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] -to $reset_synchronizers
 # rst_n is asynchronous, so it has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n is asynchronous and reaches only its synchronizer, bounded to
 # one ring cycle.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $reset_synchronizers
 # ring_rst_n is asynchronous, so it has no hold relation to ring_clk.
 set_false_path -hold -from [get_ports ring_rst_n]
 # rst_n clears the synchronizer's port gate at once, and the gate forces
@@ -108,13 +113,17 @@ set_max_delay 5000 -from [get_ports ring_rst_n] -to $ring_outputs
 # CLOCK DOMAIN CROSSINGS
 # clk and ring_clk are asynchronous. Every crossing is a held word qualified
 # by a two-flop synchronizer, or the synchronizer itself, so one core cycle
-# bounds it well inside the two destination cycles that qualify it. This one
-# carries the acknowledge and the held response to the ring node.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# The request and its held write flag, address and data to the core, bounded
-# as above.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# bounds it well inside the two destination cycles that qualify it. The
+# bounds start at the handshake registers, not at the clocks, so they reach
+# the crossings and nothing else.
+set core_response [get_cells {u_csr.acknowledge_reg u_csr.response_rejected_reg u_csr.response_data*_reg}]
+# Acknowledge and held response into the ring node
+set_max_delay 941 -ignore_clock_latency -from $core_response -to [get_clocks ring_clk]
 # Asynchronous clocks have no hold relation.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $core_response -to [get_clocks ring_clk]
+
+set ring_request [get_cells {u_ring_node.request_reg u_ring_node.request_write_reg u_ring_node.request_address*_reg u_ring_node.request_data*_reg}]
+# Request and its held write flag, address and data into the core
+set_max_delay 941 -ignore_clock_latency -from $ring_request -to [get_clocks clk]
 # Asynchronous clocks have no hold relation.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from $ring_request -to [get_clocks clk]

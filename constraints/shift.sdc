@@ -43,6 +43,19 @@ set_input_delay {*}$clk_outside -max 2000 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$ring_outside -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+# The clocks are asynchronous, so scan_en keeps its setup and hold checks
+# only against each domain's own clock, and its relation to the other clock
+# is bounded like a crossing. Timed as synchronous, the ring relation would
+# miss hold at the core flops by about 210 ps, since the core tree is about
+# 270 ps longer than the ring tree.
+# scan_en at the ring clock into the core flops
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# No hold relation across asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en at the core clock into the ring flops
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# No hold relation across asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 set_input_delay {*}$clk_outside -max 2000 [get_ports $core_scan_in]
 set_input_delay {*}$clk_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$clk_outside -max 2000 [get_ports $core_scan_out]
@@ -79,14 +92,19 @@ set ::sta_preset_clear_arcs_enabled 1
 # input has one. The bounds below replace that relation.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
-# rst_n is asynchronous: its bound covers the recovery of its synchronizers
+# The clear arcs end at the synchronizers' unreset copy flops, so the resets
+# reach only the synchronizer flops and the port gates. The general bounds
+# therefore end at the synchronizer flops, and the ports keep their own
+# bounds below.
+set reset_synchronizers [get_cells *reset_sync.sync_stage*_reg]
+# rst_n is asynchronous. Its bound covers the recovery of its synchronizers
 # in both domains within one shift cycle, and removal is not timed.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_synchronizers
 # rst_n is asynchronous, so it has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n is asynchronous and reaches only its synchronizer, bounded to
 # one shift cycle.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $reset_synchronizers
 # ring_rst_n is asynchronous, so it has no hold relation to ring_clk.
 set_false_path -hold -from [get_ports ring_rst_n]
 # rst_n clears the synchronizer's port gate at once, and the gate forces
@@ -99,13 +117,16 @@ set_max_delay 10000 -from [get_ports ring_rst_n] -to $ring_outputs
 # CLOCK DOMAIN CROSSINGS
 # clk and ring_clk are asynchronous. Every crossing is a held word qualified
 # by a two-flop synchronizer, or the synchronizer itself, so one shift cycle
-# bounds it inside the two destination cycles that qualify it. This one
-# carries the acknowledge and the held response to the ring node.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# The request and its held write flag, address and data to the core, bounded
-# as above.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# bounds it inside the two destination cycles that qualify it. The bounds
+# start at the handshake registers, as in function.
+set core_response [get_cells {u_csr.acknowledge_reg u_csr.response_rejected_reg u_csr.response_data*_reg}]
+# Acknowledge and held response into the ring node
+set_max_delay 10000 -ignore_clock_latency -from $core_response -to [get_clocks ring_clk]
 # Asynchronous clocks have no hold relation.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $core_response -to [get_clocks ring_clk]
+
+set ring_request [get_cells {u_ring_node.request_reg u_ring_node.request_write_reg u_ring_node.request_address*_reg u_ring_node.request_data*_reg}]
+# Request and its held write flag, address and data into the core
+set_max_delay 10000 -ignore_clock_latency -from $ring_request -to [get_clocks clk]
 # Asynchronous clocks have no hold relation.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from $ring_request -to [get_clocks clk]

@@ -236,6 +236,12 @@ synthesis at six engines gives 6,525 um2 of cells and 2,222 um2 of RAM
 147.9 x 118.3 um, inside a die of 152.2 x 122.6 um with a margin of eight
 rows (2.16 um).
 
+Starting utilization is counted on the synthesized netlist, before the flops
+are swapped for scan flops, and is 49.9%. The scan flops, the clock tree and
+timing repair bring the routed block to 64.3% (layout check of the first
+full pass, run record "First full pass to GDS and sign-off"). The outline
+stays as frozen.
+
 Data flows west to east along the horizontal layers M2, M4 and M6.
 
 - The west band (40% of the core width) holds the ingress at the west edge
@@ -346,6 +352,106 @@ Timing budgets
   of bin select and compare, 60 ps of leaf select and 50 ps of wire, against
   911 ps. This holds only if the vote register sits at the RAM pins.
 - Engine level 6: a 32:1 node select feeds an 8:1 bin select and a compare.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Each mode's constraints carry a few exceptions, each with its reason beside
+it. Sign-off's exceptions check counts, for each exception, the timed
+endpoints that its paths reach, and adds the counts over the exceptions of
+both modes. We counted each exception again with OpenSTA on the final
+database and SPEF of the first full pass at SS, from the paths that its
+``-from``, ``-through`` and ``-to`` select, and got sign-off's figures for
+the old and the current constraints alike.
+
+The exceptions fall into four groups:
+
+- Scan shift off. Function holds ``scan_en`` at 0 by case analysis, which
+  reaches no endpoint of its own.
+- Resets. ``rst_n`` and ``ring_rst_n`` are asynchronous, so each is bounded
+  to one cycle of its domain (``set_max_delay -ignore_clock_latency``) and has
+  no hold relation. The timer follows the clear arcs of the synchronizers,
+  but they end at the unreset copy flops. ``rst_n`` therefore reaches 8 flop
+  pins in its two synchronizers and ``ring_rst_n`` reaches 4 in its own. The
+  port gates carry a bound of one cycle from the reset pin to
+  ``s_axis_tready`` and ``m_axis_tvalid`` (2 endpoints) and to
+  ``ring_out_frame`` and ``ring_out_data`` (9), and the hold cuts take in
+  these ports too.
+- Crossings. The ring and core handshake is bounded to one core cycle
+  in function and one shift cycle in shift, with no hold relation. The
+  bounds start at the handshake registers. From the core, ``acknowledge``
+  reaches its synchronizer and the held response reaches 38 flops of the ring
+  node (39 endpoints). From the ring, ``request`` reaches its synchronizer and
+  the held write flag, address and data reach the 101 flops of the access
+  register group (102 endpoints).
+- Scan enable across the clocks. In shift, ``scan_en`` has an input delay on
+  both clocks, because it reaches the flops and clock gates of both domains.
+  Its relation to the other domain's clock is asynchronous and is bounded
+  like a crossing. It reaches 12,470 ``clk`` endpoints from its ``ring_clk``
+  delay and 148 ``ring_clk`` endpoints from its ``clk`` delay. Timed as
+  synchronous, the first would miss hold by 214 ps at SS, because the mean
+  register arrival is 352 ps on ``clk`` and 84 ps on ``ring_clk`` (OpenSTA on
+  the same database). The flow's own constraints cut the same hold relation,
+  since they leave ``scan_en`` free in the function session.
+
+On the first full pass the crossings were bounded from clock to clock, and
+the reset bounds had no ``-to``. In shift the clock bounds took in every scan
+enable pin reached from the other clock's delay on ``scan_en``, and in both
+modes the four endpoints of the core reset synchronizer on ``ring_clk``,
+which the ``rst_n`` bound governs. The reset bounds took in the gated ports,
+where the bound from the pin to the ports applies. We now start the crossing
+bounds at the handshake registers and end the reset bounds at the
+synchronizer flops, both found by name with ``get_cells``, and give the scan
+enable its own bound and hold cut through ``scan_en``. Every path keeps the
+bound it had. The count falls by only 38, because 25,236 of the excepted
+endpoints are scan enable pins in shift, one for each scan flop and clock
+gate in each of two exceptions.
+
+In the table, a row marked "each" stands for a bound and a hold cut with the
+same reach. The first-pass figures are from the exceptions check of that
+pass (run record "First full pass to GDS and sign-off"), and the current
+ones from ``signoff run signoff/fcl.toml --only
+exceptions,constrained,sdc,crossings`` on the same database with the current
+constraints.
+
+=====  =========================================================  ===========  ==========
+Mode   Exception                                                  First pass   Current
+=====  =========================================================  ===========  ==========
+func   ``scan_en`` held at 0                                      0            0
+func   ``rst_n`` bound (941 ps)                                   10           8
+func   ``rst_n`` hold cut                                         10           10
+func   ``ring_rst_n`` bound (5 ns)                                13           4
+func   ``ring_rst_n`` hold cut                                    13           13
+func   ``rst_n`` to the gated ports (941 ps)                      2            2
+func   ``ring_rst_n`` to ``ring_out_*`` (5 ns)                    9            9
+func   crossing into ``ring_clk`` (941 ps), each                  43           39
+func   crossing into ``clk`` (941 ps), each                       102          102
+shift  ``rst_n`` bound, hold cut and port bound (10 ns)           10, 10, 2    8, 10, 2
+shift  ``ring_rst_n`` bound, hold cut and port bound (10 ns)      13, 13, 9    4, 13, 9
+shift  crossing into ``ring_clk`` (10 ns), each                   191          39
+shift  crossing into ``clk`` (10 ns), each                        12,572       102
+shift  ``scan_en`` at ``ring_clk`` into ``clk`` (10 ns), each     none         12,470
+shift  ``scan_en`` at ``clk`` into ``ring_clk`` (10 ns), each     none         148
+=====  =========================================================  ===========  ==========
+
+==========================  ==============  ==============
+Total                       First pass      Current
+==========================  ==============  ==============
+exceptions                  21              25
+excepted endpoints, func    347             328
+excepted endpoints, shift   25,583          25,564
+excepted endpoints          25,930          25,892
+timed endpoints             63,734          63,734
+==========================  ==============  ==============
+
+The current run passed the exceptions (25 with a reason, each matching
+paths, no blanket), constrained, sdc and crossings checks. OpenSTA on the
+same database gave the same worst slack, total negative slack and failing
+endpoints with the old and the current constraints, for setup and hold at SS
+and FF, in function, in shift and under the flow's own constraints (setup
++13.4 ps at SS and hold -3.6 ps on 153 endpoints at FF in function). In
+both modes every path between the clocks is bounded, with the same slack as
+before. The slack check of sign-off was not rerun.
 
 Credit loop and result buffer
 -----------------------------

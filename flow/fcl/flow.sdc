@@ -13,3 +13,9 @@ set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 # its 10 ns cycle, so its setup is left to the shift mode's sign-off and
 # repair_design alone buffers it here.
 set_false_path -setup -from [get_ports scan_en]
+# The crossing bounds start at the handshake registers and leave scan_en
+# out, so its hold relation to the other domain's clock is cut here, as in
+# the shift mode.
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# No hold relation across asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
