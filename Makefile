@@ -248,11 +248,16 @@ $(VIEWS)/$(DESIGN)_bumps.csv: $(VIEW_DEPS) $(call source,flow/fcl/bumps.csv)
 	@mkdir -p $(LOGS)
 	VIEW=bumps VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(LOGS)/views_bumps.log flow/fcl/views.tcl
 
+include scripts/activity.mk
+
 # PEAK-LOAD IR DROP
+# The activity is that of the final netlist in the workload test.
 $(VIEWS)/$(DESIGN)_ir.txt $(VIEWS)/$(DESIGN)_ir.png &: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN)_typical.spef \
-        $(VIEWS)/$(DESIGN)_bumps.csv $(RAM_LIBS) $(call source,scripts/ir_report.tcl constraints/func.sdc) $(SETUP)
+        $(VIEWS)/$(DESIGN)_bumps.csv $(RAM_LIBS) $(ACTIVITY_VCD) $(ACTIVITY_LOG) \
+        $(call source,scripts/ir_report.tcl constraints/func.sdc) $(SETUP)
 	IR_SPEF=$(VIEWS)/$(DESIGN)_typical.spef IR_BUMPS=$(VIEWS)/$(DESIGN)_bumps.csv IR_REPORT=$(VIEWS)/$(DESIGN)_ir.txt \
-	    IR_PICTURE=$(VIEWS)/$(DESIGN)_ir.png $(OPENROAD) -log $(LOGS)/views_ir.log scripts/ir_report.tcl
+	    IR_PICTURE=$(VIEWS)/$(DESIGN)_ir.png IR_ACTIVITY=$(ACTIVITY_VCD) IR_ACTIVITY_LOG=$(ACTIVITY_LOG) \
+	    $(OPENROAD) -log $(LOGS)/views_ir.log scripts/ir_report.tcl
 
 # PORT BUDGETS
 MODEL_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)

@@ -37,8 +37,9 @@ fcl_bumps.csv                   bump pad centres in um from the die origin (its 
                                 pad checked against the M9 straps of its net
 fcl_ir.txt                      static IR drop per rail at the peak workload, from the bump     views   first full pass database
                                 pads down, with its place, nearest instance and share of the
-                                2.4% limit, and the power used (standard cells by the timer
-                                with vectorless activity, RAMs at the specification's figures)
+                                2.4% limit, and the power used (standard cells from a VCD of
+                                the final netlist in the workload test, RAMs at the
+                                specification's figures)
 fcl_ir.png                      drop map of VDD and VSS from 0 to the 16.8 mV limit             views   first full pass database
 fcl_budgets.txt                 each model's port arcs and clock insertion delay against the    views   first full pass database
                                 port budgets at every corner (``scripts/view_budgets.py``)

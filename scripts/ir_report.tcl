@@ -3,7 +3,7 @@ source flow/lib/flow.tcl
 
 set report $::env(IR_REPORT)
 set picture $::env(IR_PICTURE)
-set work_dir $build_dir/ir_report
+set work_dir [expr {[info exists ::env(IR_WORK_DIR)] ? $::env(IR_WORK_DIR) : "$build_dir/ir_report"}]
 file mkdir $work_dir
 
 # DESIGN
@@ -17,32 +17,44 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 
 # ACTIVITY
-# The workload bench writes no VCD or SAIF, so the peak workload is set by
-# hand and the timer propagates it. Records arrive back to back with random
-# features, so every pipeline register and RAM output toggles at half the
-# clock rate and the valid bits stay high. The tables, the control and
-# status registers, the ring node and MBIST hold their values.
-set_power_activity -input -activity 0.5 -duty 0.5
-set_power_activity -input_ports {s_axis_tvalid m_axis_tready rst_n ring_rst_n} -activity 0 -duty 1
-set_power_activity -input_ports {scan_en scan_in* ring_in_frame ring_in_data*} -activity 0 -duty 0
+# Every pin takes its activity from a dump of the final netlist running the
+# workload test, read at the testbench's instance of fcl. The run's log names
+# the netlist and the window and must end in a pass.
+set activity $::env(IR_ACTIVITY)
+set activity_log $::env(IR_ACTIVITY_LOG)
+foreach file [list $activity $activity_log] {
+    if {![file isfile $file] || [file size $file] == 0} { error "ir_report: no activity file $file" }
+}
+set channel [open $activity_log]
+set run_text [read $channel]
+close $channel
+set window_line {^ACTIVITY test (\S+), cycles (\d+) to (\d+) \(([0-9.]+) to ([0-9.]+) ns\), (\d+) cycles after the first record, (\d+) records in, (\d+) results out, file (\S+)$}
+if {![regexp -line {^netlist (\S+)$} $run_text - activity_netlist]} { error "ir_report: $activity_log names no netlist" }
+if {![regexp -line $window_line $run_text - activity_test first_cycle last_cycle - - delay records_in results_out dump]} {
+    error "ir_report: $activity_log holds no activity window"
+}
+if {$activity_test ne "workload"} { error "ir_report: $activity_log holds the $activity_test test, not the workload" }
+if {![regexp -line {^BENCH PASS$} $run_text]} { error "ir_report: the activity run in $activity_log did not pass" }
+if {[file normalize $dump] ne [file normalize $activity]} { error "ir_report: $activity_log dumped $dump, not $activity" }
+set cycles [expr {$last_cycle - $first_cycle}]
+if {$records_in != $cycles} { error "ir_report: $records_in records in the $cycles cycles of the window, so not back to back" }
 
-set held_patterns {*.g_boundary* *.g_node* u_csr.* u_ring_node.* u_mbist.* *sync_stage* *.u_ram.*_reg}
-set counts {pipeline 0 valid 0 held 0}
-foreach inst [all_registers -cells] {
-    if {[string match ICG* [get_property [get_lib_cells -of_objects $inst] name]]} continue
-    set name [get_full_name $inst]
-    set outputs [get_pins -of_objects $inst -filter "direction == output"]
-    set class pipeline
-    foreach pattern $held_patterns {
-        if {[string match $pattern $name]} { set class held }
-    }
-    if {$class eq "pipeline" && [string match *valid* $name]} { set class valid }
-    switch $class {
-        pipeline { set_power_activity -pins $outputs -activity 0.5 -duty 0.5 }
-        valid { set_power_activity -pins $outputs -activity 0 -duty 1 }
-        held { set_power_activity -pins $outputs -activity 0 -duty 0.5 }
-    }
-    dict incr counts $class
+sta::redirect_string_begin
+set failed [catch {
+    read_vcd -scope fcl_tb/dut $activity
+    report_activity_annotation
+} message]
+set annotation [sta::redirect_string_end]
+puts -nonewline $annotation
+if {$failed} { error "ir_report: read_vcd $activity: $message" }
+if {![regexp -line {^vcd +(\d+)$} $annotation - annotated] || ![regexp -line {^unannotated +(\d+)$} $annotation - unannotated]} {
+    error "ir_report: no annotation summary after read_vcd $activity"
+}
+set annotated_share [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
+set minimum_share 99.0
+if {$annotated_share < $minimum_share} {
+    error [format "ir_report: read_vcd annotated %d of %d pins (%.1f%%), under %.0f%%" \
+        $annotated [expr {$annotated + $unannotated}] $annotated_share $minimum_share]
 }
 
 # POWER
@@ -272,11 +284,12 @@ lappend lines ""
 lappend lines [format "power        %.1f mW: standard cells %.1f mW (clock network %.1f mW), RAMs %.1f mW" \
     [expr {$total_power * 1e3}] [expr {$cell_power * 1e3}] [expr {$clock_power * 1e3}] [expr {$ram_power * 1e3}]]
 lappend lines "cells        report_power at TT, 0.70 V, 25 C on the final database with its extracted parasitics"
-lappend lines "activity     set by hand and propagated by the timer, not read from a VCD or SAIF of the workload:"
-lappend lines "             record inputs 0.5 toggles a cycle, valid and ready high, ring and scan idle,"
-lappend lines [format "             %d pipeline registers and RAM outputs at 0.5 toggles a cycle, %d valid registers high," \
-    [dict get $counts pipeline] [dict get $counts valid]]
-lappend lines [format "             %d table, control, ring and MBIST registers held" [dict get $counts held]]
+lappend lines [format "activity     read_vcd of %s at fcl_tb/dut, %d of %d pins annotated (%.1f%%)," \
+    $activity $annotated [expr {$annotated + $unannotated}] $annotated_share]
+lappend lines "             from the $activity_test test of tb/fcl_tb.sv on $activity_netlist in Verilator:"
+lappend lines "             cycles $first_cycle to $last_cycle of the run, $cycles cycles from $delay cycles after the first"
+lappend lines "             record, with $records_in records in and $results_out results out. The cell models have no"
+lappend lines "             delay, so glitches are not counted."
 set ram_text {}
 dict for {master count} $ram_counts {
     lappend ram_text [format "%d x %.1f mW (%s)" $count [dict get $macro_power_mw $master] $master]
