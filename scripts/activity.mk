@@ -29,9 +29,9 @@ $(ACTIVITY_CELLS): $(NETLIST) $(ACTIVITY_KIT) scripts/activity_cells.v scripts/a
 # synthesis made are called _<number>_. With tracing on, Verilator 5.046 stops
 # with an internal error in V3Localize on the clock fork of the testbench
 # unless its gate optimization is off (-fno-gate).
-$(ACTIVITY_BIN): $(NETLIST) $(ACTIVITY_CELLS) scripts/activity_cells.v $(ACTIVITY_RAMS) tb/fcl_tb.sv
+$(ACTIVITY_BIN): $(NETLIST) $(ACTIVITY_CELLS) scripts/activity_cells.v $(ACTIVITY_RAMS) tb/fcl_tb.sv scripts/activity_dump.svh
 	rm -rf $(ACTIVITY_DIR)/obj
-	$(VERILATOR) --binary --timing --trace-vcd --trace-underscore -Wno-fatal -Wno-lint -Wno-style --top-module fcl_tb -fno-gate \
+	$(VERILATOR) --binary --timing --trace-vcd --trace-underscore -Wno-fatal -Wno-lint -Wno-style --top-module fcl_tb -fno-gate +define+ACTIVITY_DUMP -Iscripts \
 	  -Mdir $(ACTIVITY_DIR)/obj -o fcl_activity_sim -j $(ACTIVITY_THREADS) --output-split-cfuncs 1000 \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  $(NETLIST) $(ACTIVITY_CELLS) scripts/activity_cells.v $(ACTIVITY_RAMS) tb/fcl_tb.sv > $(ACTIVITY_DIR)/compile.log 2>&1 \
