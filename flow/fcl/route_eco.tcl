@@ -16,6 +16,43 @@ foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_2_route.spef
 set block [ord::get_db_block]
 set start_time [clock seconds]
 
+# HOLD BY THRESHOLD SWAP
+# A hold miss of a few picoseconds is repaired first by giving an LVT cell on
+# its data path the RVT master, which has the same footprint and pins, so no
+# wire changes and the route stays as it is. The swaps are taken back if
+# setup at SS would miss.
+proc swap_hold_cells {} {
+    set swapped {}
+    for {set round 0} {$round < 5} {incr round} {
+        set path_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+        if {[llength $path_ends] == 0} break
+        set progress 0
+        foreach path_end $path_ends {
+            foreach point [lrange [get_property $path_end points] 1 end-1] {
+                set cell [get_cells -of_objects [get_property $point pin]]
+                set master [get_property $cell ref_name]
+                if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} continue
+                replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+                lappend swapped [list $cell $master]
+                set progress 1
+                break
+            }
+        }
+        if {!$progress} break
+    }
+    if {[llength $swapped] > 0 && [get_property [lindex [find_timing_paths -path_delay max] 0] slack] < 0} {
+        foreach swap [lreverse $swapped] {
+            lassign $swap cell master
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        }
+        puts "hold swap: [llength $swapped] swaps taken back, setup would miss"
+        return {}
+    }
+    puts "hold swap: [llength $swapped] cells from LVT to RVT: [lmap swap $swapped {get_full_name [lindex $swap 0]}]"
+    return $swapped
+}
+set hold_swaps [llength [swap_hold_cells]]
+
 # SNAPSHOT
 # Each cell's master and place, and each net's pin count, so that the nets
 # that the repair touches can be found and rerouted.
@@ -87,7 +124,7 @@ if {[dict size $changed] > 0} {
 } else {
     set result "nothing repaired, route kept"
 }
-write_report $report_dir/5_3_eco_drc.txt "route ECO: $result, [expr {[clock seconds] - $start_time}] s"
+write_report $report_dir/5_3_eco_drc.txt "route ECO: $hold_swaps threshold swaps, $result, [expr {[clock seconds] - $start_time}] s"
 
 # CHECKS
 check_macros

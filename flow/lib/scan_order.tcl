@@ -27,14 +27,19 @@ proc scan_reorder {stitched_file ordered_file} {
         incr transitions [expr {[dict size $leaves] - 1}]
         dict set reordered $chain $order
 
-        set previous [$block findNet "scan_in\[$chain\]"]
+        # The chain keeps its port buffers: it starts on the net that fed the
+        # old first flop and ends on the input of the scan_out driver.
+        set previous [[[lindex $insts 0] findITerm SI] getNet]
+        set output_pin [chain_output_pin $block $chain]
         foreach inst $order {
             set si [$inst findITerm SI]
             $si disconnect
             $si connect $previous
             set previous [[$inst findITerm QN] getNet]
         }
-        [$block findBTerm "scan_out\[$chain\]"] connect $previous
+        lassign $output_pin kind pin
+        if {$kind eq "iterm"} { $pin disconnect }
+        $pin connect $previous
     }
 
     # Buffers that only drove a scan input of the old order
@@ -63,6 +68,21 @@ proc scan_reorder {stitched_file ordered_file} {
     }
     write_chain_report $reordered $ordered_file
     puts "scan reorder: [dict size $reordered] chains, $transitions leaf changes along them, $removed unloaded buffers removed"
+}
+
+# The input pin of the buffer that drives scan_out, or the port itself when
+# the last flop drives it.
+proc chain_output_pin {block chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    foreach iterm [[$port getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![regexp {^BUF} [[$driver getMaster] getName]]} break
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} { return [list iterm $input] }
+        }
+    }
+    return [list bterm $port]
 }
 
 proc write_chain_report {chains report_file} {
