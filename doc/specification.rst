@@ -325,6 +325,9 @@ placeholder RAM views, whose power tables give about 7.8 mW a RAM. The first
 full pass measured 56.1 mW on the workload (27.7 mW in the RAMs, 11.5 mW in
 the clock network) and a drop of 2.10% on VDD and 1.80% on VSS, the worst
 at clock buffers beside the RAMs (run record ``runs/first-signoff.rst``).
+The converged route with the repair margins gave 56.1 mW, 2.10% on VDD and
+1.81% on VSS at the same places (run record "Repair margins and the route to
+convergence").
 
 Clocking
 --------
@@ -452,6 +455,32 @@ and FF, in function, in shift and under the flow's own constraints (setup
 +13.4 ps at SS and hold -3.6 ps on 153 endpoints at FF in function). In
 both modes every path between the clocks is bounded, with the same slack as
 before. The slack check of sign-off was not rerun.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Timing is repaired after the clock tree and at global route on estimated
+wires, and once more on the routed block with extracted parasitics. The
+first full pass measured how far extraction moved each figure from the
+global-route estimate (run record "First full pass to GDS and sign-off"):
+
+==============  ======================  ======================
+Figure          Global route estimate   Routed and extracted
+==============  ======================  ======================
+hold at FF      -0.8 ps, 1 endpoint     -3.6 ps, 153 endpoints
+slew at SS      within 0.32 ns          0.323 ns on 2 pins
+setup at SS     +1.2 ps                 +13.4 ps
+==============  ======================  ======================
+
+The repairs before routing therefore keep these margins:
+
+- Hold 6 ps. Endpoints that the estimate left at zero moved by up to about
+  4 ps, and half as much again covers a route that differs from the first.
+- Slew and capacitance 10% of their limits. The worst slew moved by 1%, and
+  the margin also covers long nets whose wire the router lengthens.
+- Setup none, because extraction gained 12 ps over the estimate.
+
+The routed ECO repairs on extracted parasitics and keeps no margin.
 
 Credit loop and result buffer
 -----------------------------

@@ -24,3 +24,8 @@ together.
    "first full pass, padded", "final, one detailed-route pass, sign-off", "+13.4", "0", "-3.6 (FF)", "", "6,761 router rules, 638 shorts, 159 deck", "11,119", "first-signoff.rst"
    "scan reorder by clock leaf", "global route", "+1.0", "0", "0.0 (FF)", "0", "not run", "10,990", "scan-reorder.rst"
    "scan reorder by clock leaf", "detailed route, stopped in pass 3", "", "", "", "", "13,982 after pass 1, 1,227 after pass 2", "10,990", "scan-reorder.rst"
+   "repair margins, c916a94", "clock tree", "+3.4", "0", "+1.5 (FF)", "", "", "11,057", "route-margins.rst"
+   "repair margins, c916a94", "global route", "+1.3", "0", "+6.0 (FF)", "0", "not run", "11,083", "route-margins.rst"
+   "repair margins, c916a94", "detailed route, converged in pass 5", "+21.9", "0", "-0.6 (FF)", "", "0 router markers", "11,083", "route-margins.rst"
+   "repair margins, 06fff0b", "routed ECO (one threshold swap), fill, final", "+21.9", "0", "+0.2 (FF)", "", "0 router markers", "11,083", "route-margins.rst"
+   "repair margins, 06fff0b", "sign-off in func and shift, SIGNOFF OPEN (port buffers)", "+18.4", "0", "+0.2 (FF)", "", "0 router, 0 deck in 42 windows, LVS clean", "11,083", "route-margins.rst"

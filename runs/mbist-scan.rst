@@ -1,10 +1,13 @@
 MBIST and scan shift on the final netlist
 =========================================
 
-This is a draft on the final netlist of the first full pass (run record
-"First full pass to GDS and sign-off"). That netlist predates the scan
-reorder by clock leaf, so every run below must be repeated on the final
-run's netlist before hand-off.
+The runs below were made on the final netlist of the first full pass (run
+record "First full pass to GDS and sign-off"). On the final netlist of the
+converged route (run record "Repair margins and the route to convergence"),
+sign-off's gatesim check passed the same two MBIST tests from three seeds and
+an all-ones start, and ``make scan-sim`` passed all 16 chains with the
+figures of the table's last column. The runs with a stuck bit in each RAM in
+turn were not repeated on that netlist.
 
 MBIST in the sign-off run
 -------------------------
@@ -124,14 +127,14 @@ on the nine inverting chains (0, 1, 3, 5, 6, 8, 10, 11 and 13), with no
 mismatch.
 
 ============================  ============================  =========
-Figure                        First full pass               Final run
+Figure                        First full pass               Converged route
 ============================  ============================  =========
-chains traced and shifted     16 of 16                      not run
-clk chains                    15, 783 or 784 flops          not run
-ring chain                    148 flops                     not run
-bits checked                  2,693 in 912 cycles           not run
-mismatches                    0                             not run
-MBIST, fault-free netlist     14 of 14 fail bits clear      not run
+chains traced and shifted     16 of 16                      16 of 16
+clk chains                    15, 783 or 784 flops          15, 783 or 784 flops
+ring chain                    148 flops                     148 flops
+bits checked                  2,693 in 912 cycles           2,693 in 912 cycles
+mismatches                    0                             0
+MBIST, fault-free netlist     14 of 14 fail bits clear      14 of 14 fail bits clear
 RAMs whose own bit was set    14 of 14, in 28 of 29 runs    not run
 ============================  ============================  =========
 

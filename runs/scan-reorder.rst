@@ -11,7 +11,9 @@ The clock stage now reorders each chain after the tree and before timing
 repair (``scan_reorder`` in ``flow/lib/scan_order.tcl``): a chain keeps its
 flops, so the balance stays, and takes them leaf by leaf, each leaf's flops
 in their old order and the leaves in the order of their first flop. It then
-rewrites ``reports/scan_chains.txt``. The run took the placed database of
+writes the new order to ``reports/scan_order.txt`` (at first it rewrote the
+stitch report ``reports/scan_chains.txt``, so a second run of the clock stage
+in one build started from the reordered chains). The run took the placed database of
 the first full pass through ``clock.tcl`` and ``global_route.tcl`` into a
 build folder of its own, on four threads:
 

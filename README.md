@@ -12,47 +12,54 @@ the record. Tables, control and counters are reached over a daisy-chained
 register ring on its own 200 MHz clock, and MBIST covers all 14 RAMs. The
 block is one flat level, `fcl`, with full scan in 16 chains.
 
-![Routed block, signal layers M2 to M7](runs/first-signoff.png)
+![Floorplan of the routed block: cells coloured by unit, RAMs and M7 bands](runs/floorplan.png)
 
-The picture is the routed block after the first detailed-route pass
-(`make image`, M2 to M7 only): lane RAMs in two staggered columns at 40% of
-the width, tree RAMs in two columns at 80%, all facing west, with the
-M7 straps outside the three reserved bands.
+The picture (`make floorplan-image`, route-margins run) shows the routed block: the eight
+lane RAMs in two staggered columns at 40% of the width and the six tree RAMs
+in two columns at 80%, all with their pins facing west, the lanes' range
+trees as horizontal strips in the west band, the engines between the RAM
+columns, the voter and egress at the east edge, and the three M7 bands kept
+for the chip's buses. Cells that synthesis left unnamed take the unit of most
+of their neighbours, so the unit borders are approximate.
 
 ## Targets and results
 
-The block is not signed off. The first full pass (`runs/first-signoff.rst`)
-took it to GDS through one detailed-route pass, without the routed ECO, and
-ran `signoff` on it in both modes at SS, TT and FF. Routing has not
-converged, so routing, DRC and LVS (shorts), hold on 153 endpoints
-and slew on two pins stand open in `signoff/pending`. IR drop passes. Every
-figure below comes from that pass, by the check named beside it. Timing
-rests on the RAMs' typical-only Liberty and power on the specification's RAM
-figures, so those figures are estimates.
+The block is not signed off. The latest sign-off run (`runs/route-margins.rst`)
+is SIGNOFF OPEN: 27 checks pass in modes func and shift at SS, TT and FF,
+routing, DRC and LVS among them, and one item stays open in
+`signoff/pending`. Sixteen scan ports meet logic without a port buffer,
+because the scan reorder of the clock stage removed their buffers. The flow
+now keeps them (commit 06fff0b), but the routed block predates that fix, and
+the clock stage and everything after it must run again. That run has not
+been made, and no clean `make signoff` from a checkout has run yet.
 
-Since that pass, the clock stage reorders each scan chain by clock leaf. At
-global route that removed 1,768 cells, most of them hold buffers, and the
-last hold miss (`runs/scan-reorder.rst`). Its detailed route fell from
-13,982 router markers after the first pass to 1,227 after the second, 104
-minutes later, and was stopped in the third.
+The route converged on 14 threads in five passes and 3.5 hours, with the
+repair margins of the specification (Timing budgets, Repair margins). The
+routed ECO fixed the last hold miss by one threshold swap, without rerouting.
+Timing rests on the RAMs' typical-only Liberty and power on the
+specification's RAM figures, so those figures are estimates. Each figure
+below is from the run and commit named beside it: "route-margins" is the
+sign-off run on the route of commit c916a94 with the ECO of 06fff0b.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 1,060 Mrecords/s | 1,062 Mrecords/s | `signoff` bench and goals, first full pass |
-| Latency | at most 18 cycles without backpressure | 16 cycles, 17 after a stall | `signoff` bench and goals |
-| Core clock, setup at SS with OCV | 941 ps | +13.4 ps, extracted, first-pass route | `signoff` slack, `runs/first-signoff.rst` |
-| Hold at SS, TT and FF | 8 ps uncertainty | -3.6 ps at FF on 153 endpoints (139 scan inputs), -0.1 ps at TT on one (open) | `signoff` slack |
-| Ring clock | 5 ns, asynchronous | no setup or hold miss on its paths (the worst setup path at SS, +13.4 ps, is on `clk`) | `signoff` slack |
-| I/O budgets | 425, 470 and 2,250 ps | met in both modes | `signoff` slack, constrained and sdc |
-| Port register skew | near the mean arrival (sign-off bar: 5% of the period) | 21.1 ps from the mean at SS (limit 47 ps), RAM clock pins 29.8 ps | `signoff` clocks, `make final` skew report |
-| Modes, scan | func and shift, 16 chains | 15 chains of 783 to 784 flops and a ring chain of 148, shifted clean on the final netlist | `make scan-sim` |
-| SLVT share | at most 28% | 0% | `make check-layout` |
-| Outline | 1.25:1 at 50% | die 152.172 x 122.580 um, core 147.85 x 118.26 um (1.250), 49.9% at the start, 64.3% routed | `make check-layout` |
-| M7 reservation | a third of the tracks | 774 of 2,310 M7 tracks free (33.5%) in three bands, routed | `make check-layout` |
-| Static IR drop | 2.4% at peak (3% at 1.25 x) | 2.10% (14.7 mV) on VDD and 1.80% on VSS at 56.1 mW workload power, the RAMs at the specification's figures | `signoff` power and ir |
-| Routing, DRC, LVS | clean | 6,761 router-rule violations, 159 deck violations in 42 of 208 windows, 638 shorts (open) | `signoff` routing, drc, lvs |
-| Size | about 50,000 cells, 13 SRAMs | 51,128 cells routed, 14 RAMs (six engines) | stage report, `runs/sizing.rst` |
-| MBIST | passing on the final netlist | passing, with a stuck-at fault found | `signoff` gatesim |
+| Throughput | 1,060 Mrecords/s | 1,062 Mrecords/s | `signoff` bench, route-margins, 06fff0b |
+| Latency | at most 18 cycles without backpressure | 16 cycles, 17 after a stall | `signoff` bench, route-margins |
+| Core clock, setup at SS with OCV | 941 ps | +18.4 ps, extracted | `signoff` slack, route-margins |
+| Hold at SS, TT and FF | 8 ps uncertainty | +0.2 ps at FF, worst of both modes | `signoff` slack, route-margins |
+| Ring clock | 5 ns, asynchronous | no setup or hold miss | `signoff` slack, route-margins |
+| I/O budgets | 425, 470 and 2,250 ps | met in both modes | `signoff` slack, constrained and sdc, route-margins |
+| Port register skew | within 5% of the period of the mean arrival | 20.8 ps at SS (limit 47 ps), RAM clock pins 25.7 ps | `signoff` clocks and `make final` skew report, route-margins |
+| Slew, capacitance | Liberty and SDC limits | worst slew 0.278 ns (limit 0.32) | `signoff` electrical, route-margins |
+| Port buffers | a buffer at every switching port | 16 scan ports without (open) | `signoff` electrical, route-margins |
+| Modes, scan | func and shift, 16 chains | 15 chains of 783 to 784 flops and a ring chain of 148, shifted clean on the final netlist | `make scan-sim`, route-margins |
+| SLVT share | at most 28% | 0% | `make check-layout`, route-margins |
+| Outline | 1.25:1 at 50% | die 152.172 x 122.580 um, core 147.85 x 118.26 um (1.250), 49.9% at the start, 64.1% routed | `make check-layout`, route-margins |
+| M7 reservation | a third of the tracks | 774 of 2,310 M7 tracks free (33.5%) in three bands | `make check-layout`, route-margins |
+| Static IR drop | 2.4% at peak (3% at 1.25 x) | 2.10% (14.7 mV) on VDD and 1.81% on VSS at 56.1 mW workload power | `signoff` power and ir, route-margins |
+| Routing, DRC, LVS | clean | 0 router violations and shorts, 0 deck violations in the 42 of 208 windows drawn, LVS clean | `signoff` routing, drc, lvs, route-margins |
+| Size | about 50,000 cells, 13 SRAMs | 50,631 cells routed, 14 RAMs (six engines) | stage report, `runs/sizing.rst` |
+| MBIST | passing on the final netlist | passing, with a stuck-at fault found | `signoff` gatesim, route-margins |
 
 ## RTL freeze
 
@@ -89,4 +96,8 @@ taken from `$FLOW_HOME/platforms/asap7`.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench through `signoff --only lock,design,bench` |
 
-Build output goes to `build/`.
+Build output goes to `build/`. Detailed routing runs on 14 threads, set in
+`flow/fcl/setup.tcl`. The router's result depends on its thread count, so
+the routed figures here come from 14 threads, and a release run must use
+them too. `ROUTE_THREADS=N` leaves cores to other work beside a route, but
+gives another route. `make ci` takes about 20 minutes on an idle machine.
