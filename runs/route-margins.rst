@@ -210,3 +210,24 @@ What was not done
   commit e5acfcb), and sign-off read the new ones.
 - The route pass time still binds. A clean run from synthesis is about six
   hours, and the scan port fix needs one.
+
+Hand-off views
+--------------
+
+``make views`` on the same final database wrote every view, the peak-load
+IR report among them (``fcl_ir.txt``: 54.9 mW from the workload VCD of the
+final netlist, 1.99% on VDD at ``ram_clock_buffer_2`` and 1.71% on VSS, 83%
+and 71% of the limit). Its last step, the comparison of the timing models
+with the port budgets, failed on one item:
+
+::
+
+  FAIL  SS ring scan input hold: scan_in[15] counts 56.5 ps against 55.1 ps
+  VIEW BUDGETS FAIL: 1 faults
+
+The script counts an input's hold from the earliest clock insertion, which
+is stricter than the constraints' count from the mean arrival, and
+sign-off's slack check passes the same input. The input is the ring chain's
+scan_in, which meets its flop without the port buffer that the scan reorder
+removed, so the fix of the port buffers should also clear this item. It is
+pending as ``view-budgets`` until then.

@@ -30,8 +30,13 @@ routing, DRC and LVS among them, and one item stays open in
 `signoff/pending`. Sixteen scan ports meet logic without a port buffer,
 because the scan reorder of the clock stage removed their buffers. The flow
 now keeps them (commit 06fff0b), but the routed block predates that fix, and
-the clock stage and everything after it must run again. That run has not
-been made, and no clean `make signoff` from a checkout has run yet.
+the clock stage and everything after it must run again. The project's own
+comparison of the timing models with the port budgets
+(`scripts/view_budgets.py`) fails on the same unbuffered ring scan input
+(`scan_in[15]`, 56.5 ps of hold against 55.1 ps), and stands in
+`signoff/pending` too. The scan shift, four-state, layout and clock skew
+checks pass. The rerun has not been made, and no clean `make signoff` from a
+checkout has run yet, so release 1.0 has not been made.
 
 The route converged on 14 threads in five passes and 3.5 hours, with the
 repair margins of the specification (Timing budgets, Repair margins). The
