@@ -353,14 +353,15 @@ signoff-early: $(BUILD)/$(EARLY_STAGE).odb $(RAM_LIBS)
 	signoff run signoff/fcl.toml --early $(BUILD)/$(EARLY_STAGE).odb --out build/signoff-early
 
 # SIGN-OFF
-# The whole flow to GDS and the hand-off views, the signoff command, and the
-# project's own checks on the final database and netlist. Every step runs,
-# and the target fails if any of them failed.
+# The whole flow to GDS and the hand-off views, the signoff command (its
+# figures written to runs/signoff.csv), and the project's own checks on the
+# final database and netlist. Every step runs, and the target fails if any
+# of them failed.
 OWN_CHECKS := scan-sim xcheck-netlist check-layout $(REPORTS)/clock_skew_6_final.txt
 
 signoff: gds views image $(RAM_LIBS)
 	failed=""; \
-	signoff run signoff/fcl.toml || failed="$$failed signoff"; \
+	signoff run signoff/fcl.toml --record || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
