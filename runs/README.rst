@@ -30,3 +30,4 @@ together.
    "repair margins, 06fff0b", "routed ECO (one threshold swap), fill, final", "+21.9", "0", "+0.2 (FF)", "", "0 router markers", "11,083", "route-margins.rst"
    "repair margins, 06fff0b", "sign-off in func and shift, SIGNOFF OPEN (port buffers)", "+18.4", "0", "+0.2 (FF)", "", "0 router, 0 deck in 42 windows, LVS clean", "11,083", "route-margins.rst"
    "repair margins, route-margins global route", "first detailed-route pass, profiled 50 s and stopped", "", "", "", "", "", "", "route-time.rst"
+   "clean make signoff, 21ec8dd", "to detailed route, converged in pass 4; ECO route stopped at session end", "+0.6 at GRT", "0", "+5.9 (FF) at GRT", "0", "0 router markers", "", "route-time.rst"

@@ -80,3 +80,19 @@ without a new trial, and none was made: the flow was left as it is.
 The clean run (``make signoff`` at commit 21ec8dd from an empty build folder,
 route on 14 threads) was started at once, so that it can continue stage by
 stage from its build folder where a working session ends inside it.
+
+Clean run, first part
+---------------------
+
+``scripts/timed_make.sh signoff`` at commit 21ec8dd from an empty build
+folder; stage times from ``scripts/stage_times.py`` on its log (minutes):
+synthesis 1.5, floorplan and grid 1.1, global placement 5.8, scan 0.4,
+detailed placement 2.2, clock stage 7.5, global route 8.6, detailed route
+207.5 (converged: 14,196, 782 and 38 markers after passes 0, 2 and 3, and 0
+after pass 4). The clock stage's scan reorder removed no port buffer (``0
+unloaded buffers removed``; 32 in the route-margins run). The routed ECO
+swapped two cells to RVT and added five buffers on 9 nets; its incremental
+detailed route then worked through the whole block again (1,268 and 2,151
+markers at the halfway marks of a pass) and had run 42 minutes when the
+working session ended and stopped the run. That ECO route is the next cause
+to remove: it reroutes only 9 nets but checks every region.

@@ -35,8 +35,15 @@ comparison of the timing models with the port budgets
 (`scripts/view_budgets.py`) fails on the same unbuffered ring scan input
 (`scan_in[15]`, 56.5 ps of hold against 55.1 ps), and stands in
 `signoff/pending` too. The scan shift, four-state, layout and clock skew
-checks pass. The rerun has not been made, and no clean `make signoff` from a
-checkout has run yet, so release 1.0 has not been made.
+checks pass. A clean `make signoff` (`scripts/timed_make.sh signoff`, commit 21ec8dd,
+empty build folder, route on 14 threads) ran through synthesis, placement
+and the clock stage (no port buffer removed by the scan reorder), global
+route (no overflow, setup +0.6 ps at SS, hold +5.9 ps at FF) and a detailed
+route that converged to zero markers after 207 minutes. Its routed ECO (two
+threshold swaps, two buffers and three hold buffers on 9 nets) was still in
+the router's incremental pass, which walks the whole block again, after 42
+minutes, when the working session ended and stopped it. No clean run has
+reached sign-off, so release 1.0 has not been made (`runs/route-time.rst`).
 
 The route converged on 14 threads in five passes and 3.5 hours, with the
 repair margins of the specification (Timing budgets, Repair margins). The
