@@ -16,42 +16,129 @@ foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_2_route.spef
 set block [ord::get_db_block]
 set start_time [clock seconds]
 
-# HOLD BY THRESHOLD SWAP
-# A hold miss of a few picoseconds is repaired first by giving an LVT cell on
-# its data path the RVT master, which has the same footprint and pins, so no
-# wire changes and the route stays as it is. The swaps are taken back if
-# setup at SS would miss.
-proc swap_hold_cells {} {
+# THRESHOLD SWAPS
+# A small miss is repaired first by giving a cell another threshold flavour of
+# the same cell: the SLVT, LVT and RVT masters of a cell share footprint and
+# pin shapes (compared in the three libraries' LEF), so no wire changes and
+# the route stays as it is. Hold misses get a slower twin on their data path,
+# setup misses a faster one, and a slew or capacitance miss gets a faster
+# driver. Each kind of swap is taken back whole if it makes the other check
+# miss. Buffers, which need new wires, are left for what the swaps can't mend.
+#
+# OpenSTA drops the parasitics of the nets on a replaced cell, so timing after
+# a swap reads too fast until they are read again: the routed parasitics are
+# read again after each round of swaps (same pins, same wires).
+proc refresh_parasitics {} {
+    foreach corner {slow fast} { read_spef -corner $corner $::build_dir/5_2_route.spef }
+}
+
+proc vt_twin {master direction} {
+    set order {_SL _L _R}
+    if {![regexp {^(.*_ASAP7_75t)(_SL|_L|_R)$} $master -> base vt]} { return "" }
+    set i [lsearch -exact $order $vt]
+    set j [expr {$direction eq "slower" ? $i + 1 : $i - 1}]
+    if {$j < 0 || $j >= [llength $order]} { return "" }
+    return [lindex [get_lib_cells -quiet */$base[lindex $order $j]] 0]
+}
+
+proc path_slack {delay} {
+    set path_end [lindex [find_timing_paths -path_delay $delay] 0]
+    if {$path_end eq ""} { return 1e9 }
+    return [get_property $path_end slack]
+}
+
+proc swap_cell {cell direction} {
+    set master [get_property $cell ref_name]
+    set twin [vt_twin $master $direction]
+    if {$twin eq ""} { return {} }
+    replace_cell $cell $twin
+    return [list $cell $master]
+}
+
+proc take_back {swaps} {
+    foreach swap [lreverse $swaps] {
+        lassign $swap cell master
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+}
+
+# Swaps along the paths that miss: delay is min (hold, slower cells) or max
+# (setup, faster cells). One cell a path a round, the first that has a twin.
+proc swap_on_paths {delay} {
+    set direction [expr {$delay eq "min" ? "slower" : "faster"}]
+    set other [expr {$delay eq "min" ? "max" : "min"}]
+    set other_before [path_slack $other]
     set swapped {}
-    for {set round 0} {$round < 5} {incr round} {
-        set path_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    for {set round 0} {$round < 8} {incr round} {
+        set path_ends [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
         if {[llength $path_ends] == 0} break
         set progress 0
         foreach path_end $path_ends {
             foreach point [lrange [get_property $path_end points] 1 end-1] {
-                set cell [get_cells -of_objects [get_property $point pin]]
-                set master [get_property $cell ref_name]
-                if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} continue
-                replace_cell $cell [lindex [get_lib_cells */$twin] 0]
-                lappend swapped [list $cell $master]
+                set swap [swap_cell [get_cells -of_objects [get_property $point pin]] $direction]
+                if {$swap eq ""} continue
+                lappend swapped $swap
                 set progress 1
                 break
             }
         }
         if {!$progress} break
+        refresh_parasitics
     }
-    if {[llength $swapped] > 0 && [get_property [lindex [find_timing_paths -path_delay max] 0] slack] < 0} {
-        foreach swap [lreverse $swapped] {
-            lassign $swap cell master
-            replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        }
-        puts "hold swap: [llength $swapped] swaps taken back, setup would miss"
+    set other_after [path_slack $other]
+    if {[llength $swapped] > 0 && $other_after < 0 && $other_after < $other_before} {
+        take_back $swapped
+        refresh_parasitics
+        puts "$direction swaps: [llength $swapped] taken back, [expr {$delay eq "min" ? "setup" : "hold"}] would miss"
         return {}
     }
-    puts "hold swap: [llength $swapped] cells from LVT to RVT: [lmap swap $swapped {get_full_name [lindex $swap 0]}]"
+    puts "$direction swaps for [expr {$delay eq "min" ? "hold" : "setup"}]: [llength $swapped] cells: [lmap swap $swapped {get_full_name [lindex $swap 0]}]"
     return $swapped
 }
-set hold_swaps [llength [swap_hold_cells]]
+
+# Slew and capacitance violators as report_check_types lists them; each
+# violating pin's net gets a faster driver.
+proc swap_slew_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set before [list [path_slack max] [path_slack min]]
+    set swapped {}
+    foreach name [dict keys $drivers] {
+        set swap [swap_cell [get_cells $name] faster]
+        if {$swap ne ""} { lappend swapped $swap }
+    }
+    refresh_parasitics
+    set after [list [path_slack max] [path_slack min]]
+    foreach b $before a $after {
+        if {[llength $swapped] > 0 && $a < 0 && $a < $b} {
+            take_back $swapped
+            refresh_parasitics
+            puts "driver swaps: [llength $swapped] taken back, timing would miss"
+            return {}
+        }
+    }
+    puts "driver swaps for slew and capacitance: [llength $swapped] cells: [lmap swap $swapped {get_full_name [lindex $swap 0]}]"
+    return $swapped
+}
+
+set vt_swaps 0
+if {[path_slack max] < 0} { incr vt_swaps [llength [swap_on_paths max]] }
+if {[path_slack min] < 0} { incr vt_swaps [llength [swap_on_paths min]] }
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    incr vt_swaps [llength [swap_slew_drivers]]
+}
 
 # SNAPSHOT
 # Each cell's master and place, and each net's pin count, so that the nets
@@ -124,7 +211,7 @@ if {[dict size $changed] > 0} {
 } else {
     set result "nothing repaired, route kept"
 }
-write_report $report_dir/5_3_eco_drc.txt "route ECO: $hold_swaps threshold swaps, $result, [expr {[clock seconds] - $start_time}] s"
+write_report $report_dir/5_3_eco_drc.txt "route ECO: $vt_swaps threshold swaps, $result, [expr {[clock seconds] - $start_time}] s"
 
 # CHECKS
 check_macros
