@@ -201,7 +201,8 @@ VIEW_CORNERS := slow typical fast
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
               $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
               $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_scan_chains.txt $(VIEWS)/$(DESIGN)_bumps.csv \
-              $(VIEWS)/$(DESIGN)_ir.txt $(VIEWS)/$(DESIGN)_ir.png $(VIEWS)/$(DESIGN)_budgets.txt
+              $(VIEWS)/$(DESIGN)_ir.txt $(VIEWS)/$(DESIGN)_ir.png $(VIEWS)/$(DESIGN)_budgets.txt \
+              $(VIEWS)/$(DESIGN)_port_timing_slow.txt $(VIEWS)/$(DESIGN)_port_timing_fast.txt
 VIEW_DEPS := $(BUILD)/6_final.odb $(call source,flow/fcl/views.tcl) $(SETUP)
 
 # write_timing_model counts the clock port's driving cell into every arc, so
@@ -216,6 +217,14 @@ $(VIEWS)/func_undriven.sdc: $(call source,constraints/func.sdc)
 $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_DEPS) $(VIEWS)/func_undriven.sdc
 	@mkdir -p $(LOGS)
 	VIEW=$* VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/func_undriven.sdc $(OPENROAD) -log $(LOGS)/views_$*.log flow/fcl/views.tcl
+
+# Port slack and reset delays on the final database at one corner a session,
+# for the integration notes.
+$(VIEWS)/$(DESIGN)_port_timing_%.txt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(call source,scripts/port_timing.tcl constraints/func.sdc) $(SETUP)
+	@mkdir -p $(VIEWS) $(LOGS)
+	PORT_DB=$(BUILD)/6_final.odb PORT_SPEF=$(BUILD)/6_final.spef PORT_CORNER=$* PORT_REPORT=$@.tmp \
+	    $(OPENROAD) -log $(LOGS)/port_timing_$*.log scripts/port_timing.tcl
+	mv $@.tmp $@
 
 # The constraint views are written from the sign-off corners with their
 # port delays resolved, so they read without the sign-off scripts.

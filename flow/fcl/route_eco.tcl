@@ -17,10 +17,10 @@ set block [ord::get_db_block]
 set start_time [clock seconds]
 
 # THRESHOLD SWAPS
-# A small miss is repaired first by giving a cell another threshold flavour of
-# the same cell: the SLVT, LVT and RVT masters of a cell share footprint and
-# pin shapes (compared in the three libraries' LEF), so no wire changes and
-# the route stays as it is. Hold misses get a slower twin on their data path,
+# A small miss is repaired first by giving a cell the other threshold flavour
+# of the same cell: the LVT and RVT masters, the two flavours that the flow
+# loads, share footprint and pin shapes (compared in the two libraries' LEF),
+# so no wire changes and the route stays as it is. Hold misses get a slower twin on their data path,
 # setup misses a faster one, and a slew or capacitance miss gets a faster
 # driver. Each kind of swap is taken back whole if it makes the other check
 # miss. Buffers, which need new wires, are left for what the swaps can't mend.
