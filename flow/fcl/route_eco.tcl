@@ -157,7 +157,31 @@ foreach net [$block getNets] {
 # Only new and resized cells may move in legalization, so every other placed
 # cell is locked around it and released after.
 global_route -start_incremental
-repair_block_timing $routed_margins
+# The resizer reads no extracted parasitics here (EST-0027: it falls back to
+# wire load models). On the route of commit bfc944d it found one slew miss on
+# such a model that the routed parasitics don't show, and its two buffers
+# would have cost an incremental route of the whole block. Each repair
+# therefore runs only for a miss that timing on the routed parasitics shows.
+# (sta::max_fanout_violation_count crashes this OpenROAD, so the violators
+# are counted from report_check_types.)
+proc violator_count {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+}
+set misses [dict create \
+    electrical [violator_count] \
+    setup [expr {[path_slack max] < 0}] hold [expr {[path_slack min] < 0}]]
+puts "routed misses after the swaps: $misses"
+if {[dict get $misses electrical] > 0} {
+    repair_design -slew_margin [dict get $routed_margins slew] -cap_margin [dict get $routed_margins cap]
+}
+if {[dict get $misses setup]} {
+    repair_timing -setup -setup_margin [dict get $routed_margins setup] -repair_tns 100
+}
+if {[dict get $misses hold]} {
+    repair_timing -hold -hold_margin [dict get $routed_margins hold]
+}
 global_connect
 
 set locked {}
