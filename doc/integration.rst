@@ -6,9 +6,10 @@ block of 152.172 x 122.580 um, built flat, with its own power grid up to M9
 and its own clock trees. These notes give what the top needs beyond the
 interface note (Interface).
 
-The measured figures come from the first full pass (run record "First full
-pass to GDS and sign-off") and each stands once, in a table that names its
-source, so that it can be brought to the final run in one place.
+The measured figures come from the release 1.0 run (run record "Release
+1.0: clean make signoff and the release run", commit 0bf8792) unless a
+table names another run, and each stands once, in a table that names its
+source.
 
 Views
 -----
@@ -19,30 +20,32 @@ final database.
 ==============================  ==============================================================  ======  ========================
 File                            Contents                                                        Target  Run
 ==============================  ==============================================================  ======  ========================
-fcl.gds                         layout, streamed with KLayout and the platform's layer map      gds     first full pass
-fcl.lef                         abstract: outline, pins, obstructions, VDD and VSS pins on M9   views   first full pass
-fcl.v                           final netlist, without filler, tap and decap cells              final   first full pass
-fcl_pg.v                        the same netlist with VDD and VSS pins on every instance        views   first full pass database
+fcl.gds                         layout, streamed with KLayout and the platform's layer map      gds     release 1.0
+fcl.lef                         abstract: outline, pins, obstructions, VDD and VSS pins on M9   views   release 1.0
+fcl.v                           final netlist, without filler, tap and decap cells              final   release 1.0
+fcl_pg.v                        the same netlist with VDD and VSS pins on every instance        views   release 1.0             
                                 (the RAM Liberty has no supply pins, so a timer warns on the
                                 28 RAM supply connections)
-fcl_slow.lib                    timing model at SS, 0.63 V, 100 C (library ``fcl_SS``)          views   first full pass
-fcl_typical.lib                 timing model at TT, 0.70 V, 25 C (library ``fcl_TT``)           views   first full pass
-fcl_fast.lib                    timing model at FF, 0.77 V, 0 C (library ``fcl_FF``)            views   first full pass
-fcl_{slow,typical,fast}.spef    parasitics of the routed block                                  views   first full pass
-fcl_func.sdc                    function constraints as sign-off reads them                     views   first full pass
-fcl_shift.sdc                   scan shift constraints                                          views   first full pass
-fcl_scan_chains.txt             scan chain order, scan_in first, one line a flop                cts     first full pass
-fcl_bumps.csv                   bump pad centres in um from the die origin (its lower-left      views   first full pass database
+fcl_slow.lib                    timing model at SS, 0.63 V, 100 C (library ``fcl_SS``)          views   release 1.0
+fcl_typical.lib                 timing model at TT, 0.70 V, 25 C (library ``fcl_TT``)           views   release 1.0
+fcl_fast.lib                    timing model at FF, 0.77 V, 0 C (library ``fcl_FF``)            views   release 1.0
+fcl_{slow,typical,fast}.spef    parasitics of the routed block                                  views   release 1.0
+fcl_func.sdc                    function constraints as sign-off reads them                     views   release 1.0
+fcl_shift.sdc                   scan shift constraints                                          views   release 1.0
+fcl_scan_chains.txt             scan chain order, scan_in first, one line a flop                cts     release 1.0
+fcl_bumps.csv                   bump pad centres in um from the die origin (its lower-left      views   release 1.0             
                                 corner), VDD and VSS alternating on the 50 um pitch, each
                                 pad checked against the M9 straps of its net
-fcl_ir.txt                      static IR drop per rail at the peak workload, from the bump     views   first full pass database
+fcl_ir.txt                      static IR drop per rail at the peak workload, from the bump     views   release 1.0             
                                 pads down, with its place, nearest instance and share of the
                                 2.4% limit, and the power used (standard cells from a VCD of
                                 the final netlist in the workload test, RAMs at the
                                 specification's figures)
-fcl_ir.png                      drop map of VDD and VSS from 0 to the 16.8 mV limit             views   first full pass database
-fcl_budgets.txt                 each model's port arcs and clock insertion delay against the    views   first full pass database
+fcl_ir.png                      drop map of VDD and VSS from 0 to the 16.8 mV limit             views   release 1.0             
+fcl_budgets.txt                 each model's port arcs and clock insertion delay against the    views   release 1.0
                                 port budgets at every corner (``scripts/view_budgets.py``)
+fcl_port_timing_{slow,fast}     worst setup and hold slack of each port group and the reset     views   release 1.0
+.txt                            delays at SS and FF (``scripts/port_timing.tcl``)
 ==============================  ==============================================================  ======  ========================
 
 - Each timing model is written in a session with only its own corner
@@ -74,7 +77,9 @@ shape 0.024 um wide and 0.084 um deep on the die edge, on M4 on the west and
 east edges and on M5 on the north and south edges. The table gives the pin
 centres along the edge from the die origin (y on the west and east edges, x
 on the north and south edges), read from the final database of the first
-full pass. The abstract holds the exact shapes.
+full pass; the pin placement has not changed since, and the release run's
+layout check found all 275 ports on their edges and layers. The abstract
+holds the exact shapes.
 
 ====================  ====  =====  =====  ===================  ==============================
 Pins                  Dir   Edge   Layer  Centres (um)         Order
@@ -126,7 +131,8 @@ east    117.104      133.616      16.512
 ======  ===========  ===========  ==========
 
 The coordinates are the M7 routing obstructions of the final database of
-the first full pass. On that database ``make check-layout`` counted 774 of
+the first full pass; the floorplan script has not changed since. On the
+release run's final database ``make check-layout`` counted 774 of
 the 2,310 M7 tracks free (33.5%), and the abstract has no M7 shape inside a
 band.
 
@@ -151,17 +157,17 @@ Clock     Corner  Mean insertion  All registers     Port registers  RAM clock pi
                   (ps)            (ps)              from the mean   from the mean
                                                     (ps)            (ps)
 ========  ======  ==============  ================  ==============  ===============
-clk       SS      351.9           314.9 to 394.0    21.1            29.8
-clk       TT      258.7           229.9 to 294.1    16.0            21.2
-clk       FF      207.0           182.7 to 239.1    13.3            16.5
-ring_clk  SS      84.1            79.7 to 87.8      4.4
-ring_clk  TT      62.2            58.4 to 65.7      3.7
-ring_clk  FF      50.2            46.5 to 53.7      3.5
+clk       SS      351.2           314.4 to 397.7    21.8            24.1
+clk       TT      258.2           229.7 to 297.9    16.5            17.3
+clk       FF      206.6           182.8 to 242.9    13.6            13.8
+ring_clk  SS      83.8            79.5 to 87.1      4.3
+ring_clk  TT      62.0            58.1 to 65.2      3.6
+ring_clk  FF      50.0            46.3 to 53.2      3.3
 ========  ======  ==============  ================  ==============  ===============
 
-The figures are from the clock skew report of the final stage of the first
-full pass (``make final``, which runs ``scripts/clock_skew.tcl`` on the final
-database with its SPEF). It counts 11,757 ``clk`` registers (272 of them
+The figures are from the clock skew report of the final stage of the
+release run (``make final``, which runs ``scripts/clock_skew.tcl`` on the
+final database with its SPEF). It counts 11,757 ``clk`` registers (272 of them
 port registers), 158 ``ring_clk`` registers (119 port registers) and the 28
 RAM clock pins. Because the port budgets count from the mean insertion, the
 top must clock the neighbours' registers that face our ports at our clock
@@ -180,28 +186,31 @@ and ``m_axis_tvalid``, whose consumer sits across a row).
 Interface        Ports                           Clock     Outside     Setup, SS  Hold, FF
                                                            (ps)        (ps)       (ps)
 ===============  ==============================  ========  ==========  =========  ========
-records          s_axis_tdata, s_axis_tuser,     clk       425 in      +90.2      +3.1
+records          s_axis_tdata, s_axis_tuser,     clk       425 in      +85.8      +30.4
                  s_axis_tvalid
-record ready     s_axis_tready                   clk       425 out     +79.2      +145.1
-result ready     m_axis_tready                   clk       470 in      +24.6      +5.2
-results          m_axis_tdata, m_axis_tvalid     clk       470 out     +150.6     +67.1
-ring in          ring_in_data, ring_in_frame     ring_clk  2,250 in    +2,077.8   +3.6
-ring out         ring_out_data, ring_out_frame   ring_clk  2,250 out   +2,455.2   +62.5
-scan in          scan_in                         chain     100 in      +587.6     +1.6
-scan out         scan_out                        chain     100 out     +642.4     +39.0
+record ready     s_axis_tready                   clk       425 out     +97.6      +118.5
+result ready     m_axis_tready                   clk       470 in      +26.9      +18.5
+results          m_axis_tdata, m_axis_tvalid     clk       470 out     +153.9     +52.8
+ring in          ring_in_data, ring_in_frame     ring_clk  2,250 in    +2,072.0   +8.6
+ring out         ring_out_data, ring_out_frame   ring_clk  2,250 out   +2,455.3   +60.7
+scan in          scan_in                         chain     100 in      +550.0     +27.3
+scan out         scan_out                        chain     100 out     +658.8     +19.9
 ===============  ==============================  ========  ==========  =========  ========
 
-The slack is that of OpenROAD's timer on the final database of the first
-full pass with its SPEF and the function constraints, setup at SS and hold
-at FF, on the paths between the ports and our registers. The reset paths to
-the ports are under Resets. In that pass sign-off's slack check passed its
-output setup and output hold items in both modes at SS, TT and FF.
+The slack is that of OpenROAD's timer on the final database of the release
+run with its SPEF and the function constraints, setup at SS and hold at FF,
+one corner loaded a session, on the paths between the ports and our
+registers (``fcl_port_timing_slow.txt`` and ``fcl_port_timing_fast.txt``,
+written by ``scripts/port_timing.tcl`` in ``make views``). Output paths are
+counted from register clock pins, so the reset paths to the ports are under
+Resets. In that run sign-off's slack check passed in both modes at SS, TT
+and FF.
 
 - ``m_axis_tready`` acts on the result register and the buffer in the same
   cycle, so it has the least setup slack of any port.
-- The record inputs, ``ring_in`` and ``scan_in`` have only a few
-  picoseconds of hold margin at FF, so the top must not deliver them
-  earlier than the 0 ps minimum.
+- ``ring_in`` has the least hold margin at FF (8.6 ps), and the record
+  inputs, ``m_axis_tready`` and ``scan_in`` 18 to 31 ps, so the top must not
+  deliver them earlier than the 0 ps minimum.
 - A scan port takes the clock of its chain (``ring_clk`` for chain 15). In
   shift, ``scan_en``, ``scan_in`` and ``scan_out`` take 2,000 ps of the
   10 ns cycle on each side, and the function ports keep their function
@@ -237,13 +246,13 @@ budget and the setup uncertainty:
 =================================  ==========  =======  =======
 Path                               Bound (ps)  SS (ps)  FF (ps)
 =================================  ==========  =======  =======
-rst_n to s_axis_tready             486         412.8    216.5
-rst_n to m_axis_tvalid             441         319.6    161.8
-ring_rst_n to ring_out_data[7]     2,720       256.2    129.3
+rst_n to s_axis_tready             486         401.8    208.7
+rst_n to m_axis_tvalid             441         323.6    163.7
+ring_rst_n to ring_out_data[7]     2,720       256.4    129.3
 =================================  ==========  =======  =======
 
-The delays are from OpenROAD's timer on the final database of the first
-full pass, as for the port timing above. ``ring_out_data[7]`` is the
+The delays are from the same port timing reports of the release run as the
+port timing above. ``ring_out_data[7]`` is the
 slowest of the ring outputs.
 
 Scan
@@ -284,10 +293,9 @@ Chain      Clock     Flops  Pattern
 =========  ========  =====  ===============
 
 The chains are as ``make scan-sim`` traced and shifted them on the final
-netlist of the first full pass, with no mismatch (run record "MBIST and scan
-shift on the final netlist"). The clock stage has since reordered each
-chain by clock leaf. That keeps every chain's flops, so the lengths stand,
-and the pattern is to be read again from the final run.
+netlist of the release run, with no mismatch (run record "MBIST and scan
+shift on the final netlist"): 2,693 bits checked in 912 cycles, the
+lengths and patterns as in the table.
 
 Memory test
 -----------
@@ -308,16 +316,22 @@ The test takes about 640 ``clk`` cycles and ends within 1,000. The register and
 start rules are in the interface note (Interface, section MBIST).
 
 ==================================  ============================================
-Result                              Final netlist of the first full pass
+Result                              Final netlist
 ==================================  ============================================
 ``MBIST_DONE`` seen by the bench    between 552 and 648 cycles after the start
-``MBIST_RESULT``, no fault          0, all 14 bits clear
+``MBIST_RESULT``, no fault          0, all 14 bits clear (release 1.0)
+``MBIST_RESULT``, stuck bit 33 in   0x404, exactly their two bits (release 1.0)
+lane RAM 2 and tree RAM 2
 ``MBIST_RESULT``, one stuck bit     that RAM's bit alone, for each of the 14
+                                    (first full pass)
 ==================================  ============================================
 
 The results are from the testbench on the final netlist without delays, in
-sign-off's gatesim check and in the stuck-bit runs of the run record "MBIST
-and scan shift on the final netlist". The bench polls ``STATUS`` over the
+sign-off's gatesim check of the release run (tests ``mbist`` and
+``mbist_stuck`` from three random starts and from all ones) and, for the
+last row, in the stuck-bit runs on the netlist of the first full pass (run
+record "MBIST and scan shift on the final netlist"), which were not
+repeated on the release netlist. The bench polls ``STATUS`` over the
 ring, so the first figure is a window and not the exact length.
 
 Power
@@ -345,7 +359,8 @@ The pitch is between straps of one net. Stacked vias join M2 to M5 where the
 rails cross the M5 straps, and via arrays join M6 to M7 and M7 to M8 at a
 cut pitch of 0.08 um and M8 to M9 at 0.114 um. The sizes are set in
 ``flow/fcl/setup.tcl`` and ``flow/fcl/pdn.tcl``, and the strap counts are
-from the final database of the first full pass.
+from the final database of the first full pass; the grid script has not
+changed since.
 
 Bumps
 ~~~~~
@@ -383,11 +398,12 @@ Net    Drop (%)  Drop (mV)  Left of 2.4%   Worst point
 =====  ========  =========  =============  ==========================================
 VDD    2.10      14.7       2.1            clock buffer ``ram_clock_buffer_2`` at
                                            (93.42, 82.89 um), beside the RAMs
-VSS    1.80      12.6       4.2            a clock buffer of engine 2
+VSS    1.82      12.7       4.1            a clock buffer of the class mask at
+                                           (63.02, 61.56 um)
 =====  ========  =========  =============  ==========================================
 
-The drop is from sign-off's power and ir checks on the first full pass, at
-56.1 mW of workload power with each RAM counted at the specification's
+The drop is from sign-off's power and ir checks of the release run, at
+56.3 mW of workload power with each RAM counted at the specification's
 figure. The peak-load IR report is written to ``build/signoff/fcl/ir/``
 (``VDD.log`` and ``VSS.log`` with the summary, and each pin's voltage in
 ``VDD.voltage.csv`` and ``VSS.voltage.csv``).

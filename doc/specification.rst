@@ -238,9 +238,9 @@ rows (2.16 um).
 
 Starting utilization is counted on the synthesized netlist, before the flops
 are swapped for scan flops, and is 49.9%. The scan flops, the clock tree and
-timing repair bring the routed block to 64.3% (layout check of the first
-full pass, run record "First full pass to GDS and sign-off"). The outline
-stays as frozen.
+timing repair bring the routed block to 64.6% (layout check of the release
+run, run record "Release 1.0"; 64.3% in the first full pass). The outline
+stays as frozen, so the routed block is denser than the 50% that sized it.
 
 Data flows west to east along the horizontal layers M2, M4 and M6.
 
@@ -274,8 +274,8 @@ RTL freeze
 The RTL is frozen at commit b4845f1, its last change, since the first full
 pass to GDS (run record ``runs/first-signoff.rst``) called for no RTL change.
 The outline is fixed with it: a die of 152.172 x 122.580 um (18,653 um2) and
-a core of 147.85 x 118.26 um, at 49.9% utilization at the start and 64.3%
-in the routed block of that pass. After the freeze an RTL change needs a
+a core of 147.85 x 118.26 um, at 49.9% utilization at the start and 64.6%
+in the routed block of the release run. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
 Routing and power
@@ -327,7 +327,8 @@ the clock network) and a drop of 2.10% on VDD and 1.80% on VSS, the worst
 at clock buffers beside the RAMs (run record ``runs/first-signoff.rst``).
 The converged route with the repair margins gave 56.1 mW, 2.10% on VDD and
 1.81% on VSS at the same places (run record "Repair margins and the route to
-convergence").
+convergence"), and the release run 56.3 mW, 2.10% on VDD and 1.82% on VSS
+(run record "Release 1.0").
 
 Clocking
 --------
@@ -472,13 +473,24 @@ slew at SS      within 0.32 ns          0.323 ns on 2 pins
 setup at SS     +1.2 ps                 +13.4 ps
 ==============  ======================  ======================
 
-The repairs before routing therefore keep these margins:
+The repairs before routing first kept 6 ps of hold, 10% of the slew and
+capacitance limits and no setup margin. The route that converged with them
+(run record "Repair margins and the route to convergence") still left a hold
+miss, and a clean run at commit 21ec8dd left three hold misses and two
+buffer repairs to the routed ECO, whose new buffers cost an incremental
+route over the whole block (run record "Detailed-route pass time"). The
+repairs before routing therefore keep:
 
-- Hold 6 ps. Endpoints that the estimate left at zero moved by up to about
-  4 ps, and half as much again covers a route that differs from the first.
-- Slew and capacitance 10% of their limits. The worst slew moved by 1%, and
-  the margin also covers long nets whose wire the router lengthens.
-- Setup none, because extraction gained 12 ps over the estimate.
+- Hold 10 ps. Extraction moved the worst hold endpoint at FF by up to
+  6.6 ps against the estimate, and the margin leaves half as much again.
+- Slew and capacitance 20% of their limits, twice the first margin, for the
+  long nets whose wire the router lengthens.
+- Setup 5 ps, although extraction has so far gained setup, so that no
+  endpoint enters the route at zero.
+
+With these, global route ended at +4.6 ps of setup at SS and +9.9 ps of
+hold at FF, and the converged route at +32.9 ps and +2.5 ps with no miss, so
+the routed ECO had nothing to repair (run record "Release 1.0").
 
 The routed ECO repairs on extracted parasitics and keeps no margin.
 

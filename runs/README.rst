@@ -31,3 +31,7 @@ together.
    "repair margins, 06fff0b", "sign-off in func and shift, SIGNOFF OPEN (port buffers)", "+18.4", "0", "+0.2 (FF)", "", "0 router, 0 deck in 42 windows, LVS clean", "11,083", "route-margins.rst"
    "repair margins, route-margins global route", "first detailed-route pass, profiled 50 s and stopped", "", "", "", "", "", "", "route-time.rst"
    "clean make signoff, 21ec8dd", "to detailed route, converged in pass 4; ECO route stopped at session end", "+0.6 at GRT", "0", "+5.9 (FF) at GRT", "0", "0 router markers", "", "route-time.rst"
+   "release 1.0, bfc944d (margins 5, 10, 20%)", "global route", "+4.6", "0", "+9.9 (FF)", "0", "not run", "11,181", "release-1.0.rst"
+   "release 1.0, bfc944d", "detailed route, converged in pass 4 (95 min)", "+32.9", "0", "+2.5 (FF)", "", "0 router markers", "11,181", "release-1.0.rst"
+   "release 1.0, 9e4c07d", "routed ECO (nothing to repair), fill, final", "+32.9", "0", "+2.5 (FF)", "", "0 router markers", "11,181", "release-1.0.rst"
+   "release 1.0, 0bf8792", "make signoff and signoff --release, SIGNOFF PASS", "+25.9 (sign-off)", "0", "+2.5 (sign-off)", "", "0 router, deck and LVS clean", "11,181", "release-1.0.rst"

@@ -6,8 +6,19 @@ record "First full pass to GDS and sign-off"). On the final netlist of the
 converged route (run record "Repair margins and the route to convergence"),
 sign-off's gatesim check passed the same two MBIST tests from three seeds and
 an all-ones start, and ``make scan-sim`` passed all 16 chains with the
-figures of the table's last column. The runs with a stuck bit in each RAM in
-turn were not repeated on that netlist.
+figures of the table's middle column. On the final netlist of release 1.0
+(run record "Release 1.0") the same held: sign-off's gatesim check passed
+``mbist`` and ``mbist_stuck`` on the synthesized and the final netlist from
+three seeds and all ones, and ``make scan-sim`` gave the lines below
+(last column of the table). The runs with a stuck bit in each RAM in turn
+were not repeated on either of the later netlists.
+
+::
+
+  pass  final/test=mbist                            passes from seed1, seed2, seed3, ones
+  pass  final/test=mbist_stuck,ram_stuck=_2_.u_33   passes from seed1, seed2, seed3, ones
+  SCAN SHIFT PASS: 16 chains, 2693 bits checked in 912 cycles
+  CHECK SCAN-SIM PASS
 
 MBIST in the sign-off run
 -------------------------
@@ -126,24 +137,26 @@ Every chain matched its length in the chain report, stayed unknown at
 on the nine inverting chains (0, 1, 3, 5, 6, 8, 10, 11 and 13), with no
 mismatch.
 
-============================  ============================  =========
-Figure                        First full pass               Converged route
-============================  ============================  =========
-chains traced and shifted     16 of 16                      16 of 16
-clk chains                    15, 783 or 784 flops          15, 783 or 784 flops
-ring chain                    148 flops                     148 flops
-bits checked                  2,693 in 912 cycles           2,693 in 912 cycles
-mismatches                    0                             0
-MBIST, fault-free netlist     14 of 14 fail bits clear      14 of 14 fail bits clear
-RAMs whose own bit was set    14 of 14, in 28 of 29 runs    not run
-============================  ============================  =========
+============================  ============================  ====================  ====================
+Figure                        First full pass               Converged route       Release 1.0
+============================  ============================  ====================  ====================
+chains traced and shifted     16 of 16                      16 of 16              16 of 16
+clk chains                    15, 783 or 784 flops          15, 783 or 784 flops  15, 783 or 784 flops
+ring chain                    148 flops                     148 flops             148 flops
+bits checked                  2,693 in 912 cycles           2,693 in 912 cycles   2,693 in 912 cycles
+mismatches                    0                             0                     0
+MBIST, fault-free netlist     14 of 14 fail bits clear      14 of 14 fail bits    14 of 14 fail bits
+                                                            clear                 clear
+RAMs whose own bit was set    14 of 14, in 28 of 29 runs    not run               not run
+============================  ============================  ====================  ====================
 
 Not checked
 -----------
 
-- Both simulations run without delays. The 153 hold misses at FF of that
-  pass, 139 of them on scan inputs, also stand in mode shift in sign-off's
-  slack check, so shift at FF is not clean until the routed ECO repairs them.
+- Both simulations run without delays. The 153 hold misses at FF of the
+  first full pass, 139 of them on scan inputs, also stood in mode shift in
+  sign-off's slack check. In the release run sign-off's slack check passed
+  mode shift at SS, TT and FF (hold +2.5 ps at FF).
 - The RAM models inject only a read bit stuck at 1. Stuck-at-0, address and
   coupling faults were not injected, and the models are behavioural, so
   MBIST at speed on the RAMs themselves is not shown.
