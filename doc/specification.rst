@@ -455,7 +455,9 @@ endpoints with the old and the current constraints, for setup and hold at SS
 and FF, in function, in shift and under the flow's own constraints (setup
 +13.4 ps at SS and hold -3.6 ps on 153 endpoints at FF in function). In
 both modes every path between the clocks is bounded, with the same slack as
-before. The slack check of sign-off was not rerun.
+before. The slack check of sign-off was not rerun then. The release run's
+exceptions check counted the same 25 exceptions and 25,892 excepted
+endpoints (run record "Release 1.0").
 
 Repair margins
 ~~~~~~~~~~~~~~
