@@ -24,7 +24,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "fcl_tb", "files": ["tb/fcl_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
+  "bench": {"top": "fcl_tb", "files": ["rtl/models/fcl_ram_reads.sv", "tb/fcl_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=backpressure", "+test=rewrite",
                          "+test=core_reset", "+test=ring_reset", "+test=ring", "+test=mbist",

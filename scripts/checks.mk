@@ -5,7 +5,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 NETLIST ?= $(CHECK_FROM)/6_final.v
 CHAIN_REPORT ?= $(CHECK_FROM)/reports/scan_order.txt
 DB ?= $(CHECK_FROM)/6_final.odb
-RAM_MODELS := rtl/models/fakeregfile_32x46.v rtl/models/fakeregfile_64x64.v
+RAM_MODELS := rtl/models/fcl_ram_reads.sv rtl/models/fakeregfile_32x46.v rtl/models/fakeregfile_64x64.v
 
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad check-layout check-layout-bad
 

@@ -28,10 +28,11 @@ $(BENCH_DIR)/icg_model.v:
 	  '  assign GCLK = CLK & enable_latched;' \
 	  'endmodule' > $@
 
-$(BENCH_BIN): design.json tb/fcl_tb.sv $(wildcard rtl/*.sv rtl/models/*.v) $(BENCH_DIR)/icg_model.v
+$(BENCH_BIN): design.json tb/fcl_tb.sv $(wildcard rtl/*.sv rtl/models/*.v rtl/models/*.sv) $(BENCH_DIR)/icg_model.v
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module fcl_tb \
 	  -Mdir $(BENCH_DIR)/obj -o fcl_tb_sim -j $(BENCH_THREADS) --output-split-cfuncs 1000 \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  rtl/models/fcl_ram_reads.sv \
 	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	  rtl/models/fakeregfile_32x46.v rtl/models/fakeregfile_64x64.v $(BENCH_DIR)/icg_model.v tb/fcl_tb.sv
 

@@ -15,6 +15,7 @@ module fcl_tb;
   localparam int WRITE_COMPLETION = 20;    // ring cycles from byte 7 to a finished write
   localparam int CORE_RESET_GRACE = 5;     // ring cycles after rst_n rises
   localparam int MBIST_CYCLES = 1000;
+  localparam int MARCH_READS = 5;          // read operations of March C- on every word
   localparam realtime RING_PERIOD = 5.0;
   localparam int RING_DELAY = 1;           // ring edges from ring_in to ring_out
   localparam int REGISTER_ACCESS = 5;      // clk edges from the start of an access to its register write
@@ -1649,12 +1650,41 @@ module fcl_tb;
 
   // Some sequencer faults cannot show at the ports. A BIST read enable that
   // is also raised on write cycles changes no compare, because a compare uses
-  // the word of the read cycle before it, and the datapath reads the lane
-  // RAMs only for valid records. The address left behind at the end of a test
+  // the word of the read cycle before it. The RAM models therefore count
+  // their reads, and from the start write to DONE, with ingress off and no
+  // records in flight, each word must be read once in each read element and
+  // at no other time. The address left behind at the end of a test
   // is not used before the next start sets it. The RAM models inject only
   // bits stuck at 1, which the reads of the first element and of the last
   // both find, so a sequencer that drops the last read element, or every
   // operation of the four middle elements, reports the same result.
+
+  function automatic void check_mbist_reads();
+    int lane_rams;
+    int total;
+    int expected;
+    int first_wrong;
+    lane_rams = 0;
+    for (int macro = 0; macro < fcl_ram_reads::macros && macro < fcl_ram_reads::MACROS; macro++) begin
+      if (fcl_ram_reads::macro_words[macro] == 32)
+        lane_rams++;
+      total = 0;
+      first_wrong = -1;
+      for (int word = 0; word < fcl_ram_reads::WORDS; word++) begin
+        expected = (word < fcl_ram_reads::macro_words[macro]) ? MARCH_READS : 0;
+        total += fcl_ram_reads::word_reads[macro][word];
+        if (first_wrong < 0 && fcl_ram_reads::word_reads[macro][word] != expected)
+          first_wrong = word;
+      end
+      if (first_wrong >= 0)
+        fail($sformatf("MBIST made %0d reads of %s, %0d of word %0d; expected %0d of each of its %0d words",
+                       total, fcl_ram_reads::macro_path[macro], fcl_ram_reads::word_reads[macro][first_wrong],
+                       first_wrong, MARCH_READS, fcl_ram_reads::macro_words[macro]));
+    end
+    if (fcl_ram_reads::macros != 8 + engines || lane_rams != 8)
+      fail($sformatf("%0d RAM models count reads, %0d of them lane RAMs; expected %0d and 8",
+                     fcl_ram_reads::macros, lane_rams, 8 + engines));
+  endfunction
 
   function automatic bit contains(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -1669,6 +1699,7 @@ module fcl_tb;
     logic [7:0] status;
     longint start;
     longint last_busy;
+    fcl_ram_reads::clear_reads();
     ring_access(1'b1, CONTROL, 32'h2, status, data, tag);
     if (status != STATUS_OK)
       fail($sformatf("MBIST_START write: status %h", status));
@@ -1691,6 +1722,7 @@ module fcl_tb;
         status_word = data;
         $display("MBIST done between %0d and %0d cycles after its start", last_busy - start,
                  access_start_cycle[tag] - start);
+        check_mbist_reads();
         return;
       end
     end
@@ -1748,6 +1780,7 @@ module fcl_tb;
     reg_expect(LANE_WORD_BASE + 16'd2, 32'h5555_aaaa);
 
     // Accesses while MBIST runs, all inside the 640 cycles of March C-
+    fcl_ram_reads::clear_reads();
     ring_access(1'b1, CONTROL, 32'h2, status, data, tag);
     if (status != STATUS_OK)
       fail($sformatf("MBIST_START write: status %h", status));
@@ -1770,6 +1803,7 @@ module fcl_tb;
     if (status != STATUS_OK ||
         data != (STATUS_IDLE | STATUS_MBIST_DONE | (expected_fail != 0 ? STATUS_MBIST_FAIL : 32'h0)))
       fail($sformatf("STATUS %h after MBIST, status %h", data, status));
+    check_mbist_reads();
     reg_expect(MBIST_RESULT, expected_fail);
     reg_expect(CONTROL, 32'h0);
 

@@ -11,8 +11,16 @@ module fakeregfile_32x46 (
   input  wire        wclk
 );
 
+  import fcl_ram_reads::add_macro;
+  import fcl_ram_reads::add_read;
+
   reg [45:0] memory [0:31];
   reg [45:0] stuck_mask;
+  int        read_slot;
+
+  initial begin
+    read_slot = add_macro($sformatf("%m"), 32);
+  end
 
   // +ram_stuck=<instance substring>:<bit> reads that data bit as 1 in every instance whose path contains the substring
   initial begin : stuck_setting
@@ -58,6 +66,7 @@ module fakeregfile_32x46 (
   always @(posedge rclk) begin
     if (ren_in === 1'b1) begin
       rdata_out <= memory[raddr_in] | stuck_mask;
+      add_read(read_slot, {1'b0, raddr_in});
     end else begin
       rdata_out <= 46'bx;
     end
