@@ -208,7 +208,8 @@ coverage                    521 of 524 lines, 219 of 220 branches
 Left unchecked or open in this run:
 
 - The deck DRC ran in 42 of the 208 windows, as sign-off draws them.
-- Mutant 97 survives: with the MBIST read enable of lane RAM 1 stuck at 1,
+- Mutant 97 survives (caught after the release, run record "MBIST read
+  counts"): with the MBIST read enable of lane RAM 1 stuck at 1,
   the RAM is also read on the MBIST write cycles. The RAM model returns the
   old word on a read and write of one address, and the MBIST compares read
   data only after its own reads, so no port shows the change.

@@ -69,10 +69,15 @@ What stays open or estimated:
 
 - The deck DRC is drawn by `signoff` in 42 of the die's 208 windows, as its
   configuration chooses, so the other windows are not checked.
-- The mutants check passes (30 of 30, and 19 of 20 in control logic), but
-  one control mutant survives: the MBIST read enable of a lane RAM stuck at
-  1 (`rtl/fcl_ram_32x46.sv`, line 68). It only adds RAM reads while MBIST
-  runs, which the block's ports don't show, so no bench test catches it.
+- In the release run the mutants check passed with one control mutant
+  surviving (19 of 20): the MBIST read enable of a lane RAM stuck at 1
+  (`rtl/fcl_ram_32x46.sv`, line 68), which only adds RAM reads that no port
+  shows. Commit e71de43, after the release, has the RAM models count their
+  reads and the bench require five reads of every word in each MBIST run,
+  which catches it (20 of 20, `runs/mbist-read-counts.rst`). That commit
+  changes the bench file list in `design.json`, which synthesis reads too, so
+  `make signoff` on it runs the whole flow again, and it has not been run
+  there. The RTL and the layout are those of release 1.0.
 - Coverage misses three lines and one branch of `rtl/fcl_ring_node.sv`
   (lines 211 to 213).
 - Detailed routing depends on its thread count (below).
