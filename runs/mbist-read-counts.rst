@@ -42,8 +42,9 @@ gatesim (synth and final)  20 of 20 PASS   20 of 20 PASS
 
 With the new models, ``make scan-sim`` and ``make xcheck-netlist`` on the
 release netlist (``NETLIST=`` a copy of it) gave ``CHECK SCAN-SIM PASS`` and
-``CHECK XCHECK-NETLIST PASS``, and the four-state RTL check passed in
-``make ci``.
+``CHECK XCHECK-NETLIST PASS``, the workload simulation that gives the IR
+report its activity built and passed on it (``BENCH PASS``), and ``make ci``
+passed in 452 s with the four-state RTL check among its steps.
 
 Notes:
 
