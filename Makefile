@@ -32,7 +32,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 export TMPDIR := /tmp
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth floorplan pdn ir-grid bumps check-bumps place cts grt route eco final gds image all ci ci-flow signoff \
+.PHONY: synth floorplan pdn spares ir-grid bumps check-bumps place cts grt route eco final gds image all ci ci-flow signoff \
         check-floorplan check-floorplan-bad clock-skew clock-skew-bad signoff-early image-placed floorplan-image ram-libs clean
 
 # RAM VIEWS FOR SIGN-OFF
@@ -69,8 +69,14 @@ $(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(call source,flow/fcl/floorplan.
 $(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_floorplan.odb $(call source,flow/fcl/pdn.tcl) $(SETUP)
 	$(OPENROAD) -log $(LOGS)/2_2_pdn.log flow/fcl/pdn.tcl
 
+# SPARE CELLS
+# Fixed clusters for metal-only ECOs, on the finished outline and grid.
+$(BUILD)/2_3_spares.odb: $(BUILD)/2_2_pdn.odb $(call source,flow/fcl/spares.tcl) $(SETUP)
+	$(OPENROAD) -log $(LOGS)/2_3_spares.log flow/fcl/spares.tcl
+
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
+spares: $(BUILD)/2_3_spares.odb
 
 # BUMPS
 # The bump map and the sign-off sources are committed. They are written to
@@ -93,7 +99,7 @@ $(REPORTS)/ir_grid.txt: $(BUILD)/2_2_pdn.odb $(call source,flow/fcl/bumps.csv) $
 ir-grid: check-bumps $(REPORTS)/ir_grid.txt
 
 # PLACEMENT
-$(BUILD)/3_1_global.odb: $(BUILD)/2_2_pdn.odb $(call source,flow/fcl/global_place.tcl) $(call source,constraints/func.sdc) $(SETUP)
+$(BUILD)/3_1_global.odb: $(BUILD)/2_3_spares.odb $(call source,flow/fcl/global_place.tcl) $(call source,constraints/func.sdc) $(SETUP)
 	$(OPENROAD) -log $(LOGS)/3_1_global.log flow/fcl/global_place.tcl
 
 $(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global.odb $(call source,flow/fcl/scan.tcl) $(call source,flow/lib/scan.tcl) $(call source,constraints/func.sdc) $(SETUP)

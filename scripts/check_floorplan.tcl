@@ -275,7 +275,9 @@ proc chain_loads {net} {
     return $found
 }
 set scan_flops {}
+# Spare flops stay off the chains until an ECO uses one.
 foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops $inst 0 }
 }
 set lengths {}
@@ -488,6 +490,66 @@ if {$mode eq "routed"} {
     }
 }
 verdict m7-bands $faults [format "%d of %d M7 tracks free (%.1f%%) in %d bands" $free $total [expr {100.0 * $free / max($total, 1)}] [llength $bands]]
+
+# SPARE CELLS
+# Every spare stands where, and as what, the spare stage placed it, fixed
+# and dont_touch. Inputs stay on the cluster's own tie and outputs open, and
+# a spare flop is clocked from clk without a clock gate, from a tree leaf
+# once the tree is built.
+set faults {}
+set listed [dict create]
+set list_file $report_dir/spares_placed.txt
+if {![file exists $list_file]} {
+    lappend faults "no spare list $list_file"
+} else {
+    set channel [open $list_file]
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        dict set listed [lindex $line 0] [lrange $line 1 end]
+    }
+    close $channel
+}
+set found 0
+set spare_flop_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_prefix* $name]} continue
+    incr found
+    set master [[$inst getMaster] getName]
+    if {![dict exists $listed $name]} { lappend faults "$name is not in the spare list"; continue }
+    set now [list $master {*}[$inst getLocation] [$inst getOrient]]
+    if {$now ne [dict get $listed $name]} { lappend faults "$name is $now, placed as [dict get $listed $name]" }
+    if {[$inst getPlacementStatus] ne "FIRM"} { lappend faults "$name is [$inst getPlacementStatus], not FIRM" }
+    if {![$inst isDoNotTouch]} { lappend faults "$name is not dont_touch" }
+    regexp {^(.*_)[a-z]+[0-9]*_[0-9]+$} $name -> cluster
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match TIE* $master]} {
+            if {$net eq "NULL" || [$net getName] ne "${cluster}tie"} { lappend faults "$name/$pin does not drive ${cluster}tie" }
+        } elseif {$pin eq "CLK"} {
+            incr spare_flop_count
+            if {$net eq "NULL"} { lappend faults "$name/CLK is open"; continue }
+            if {[clock_port $inst] ne "clk"} { lappend faults "$name is not clocked from clk" }
+            set tree [expr {[$net getName] ne "clk"}]
+            if {$tree != ($mode eq "routed")} { lappend faults "$name/CLK is on [$net getName]" }
+            set driver [$net getFirstOutput]
+            while {$driver ne "NULL"} {
+                if {[string match ICG* [[[$driver getInst] getMaster] getName]]} { lappend faults "$name is behind a clock gate"; break }
+                set input [[$driver getInst] findITerm A]
+                if {$input eq "NULL"} break
+                set driver [[$input getNet] getFirstOutput]
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            if {$net ne "NULL"} { lappend faults "$name/$pin drives [$net getName]" }
+        } elseif {$net eq "NULL" || [$net getName] ne "${cluster}tie"} {
+            lappend faults "$name/$pin is not on ${cluster}tie"
+        }
+    }
+}
+if {$found != [dict size $listed]} { lappend faults "[dict size $listed] spares listed, $found in the database" }
+verdict spares $faults "$found spare cells as placed, fixed and dont_touch, $spare_flop_count flops on ungated clk"
 
 puts "check_floorplan: $passed passed, $failed failed"
 

@@ -98,5 +98,7 @@ check-layout-bad: $(DB) tests/cases/layout/bad_layout.tcl scripts/check_floorpla
 	grep -q '^FAIL  slvt: .* over 28%' $(CHECKS)/layout_bad.txt
 	grep -q '^FAIL  layers: .*has routed metal on M8' $(CHECKS)/layout_bad.txt
 	grep -q '^FAIL  m7-bands: .*lies in a band' $(CHECKS)/layout_bad.txt
+	grep -q '^FAIL  spares: .*spare_00_xor2_1 is XOR2x2_ASAP7_75t_R [0-9]* [0-9]* [A-Z0-9]*, placed as ' $(CHECKS)/layout_bad.txt
+	grep -q '^FAIL  spares: .*spare_01_sdfh_1/CLK is open' $(CHECKS)/layout_bad.txt
 	grep -q '^CHECK LAYOUT FAIL: ' $(CHECKS)/layout_bad.txt
 	@echo "check-layout refused the damaged database"

@@ -20,6 +20,7 @@ colours = {
     "control": (0x9a, 0x70, 0x4c),
     "buffers": (0xa8, 0xa8, 0xa8),
 }
+spare_colour = (0xe0, 0x10, 0x90)
 ram_colours = {"lane": (0x1c, 0x36, 0x63), "tree": (0x17, 0x4d, 0x29)}
 band_colour = (0x40, 0x30, 0x60)
 die_colour = (0x20, 0x20, 0x20)
@@ -34,6 +35,7 @@ unit_patterns = [
     (re.compile(r"u_voter\b"), "voter"),
     (re.compile(r"u_(ingress|egress)\b"), "ingress egress"),
     (re.compile(r"u_(ring_node|csr|mbist|reset_sync)\b"), "control"),
+    (re.compile(r"spare_"), "spares"),
 ]
 # Names given by the resizer and the clock tree builder.
 buffer_pattern = re.compile(r"(clkbuf|clkload|delaybuf|ram_clock_buffer|scan_en_input_buffer|hold|place|input|output"
@@ -104,7 +106,8 @@ for net, members in nets:
     for member in members:
         if member not in cells:
             continue
-        neighbours[member].extend(other for other in members if other != member and other in cells)
+        neighbours[member].extend(other for other in members if other != member and other in cells
+                                  and units.get(other) != "spares")
         if net_unit is not None:
             votes[member][net_unit] += 1
 
@@ -206,6 +209,7 @@ entries = [
     ([colours["ingress egress"]], "ingress, egress"),
     ([colours["control"]], "ring, CSR, MBIST"),
     ([colours["buffers"]], "clock and repair buffers"),
+    ([spare_colour], "spare cells"),
     ([ram_colours["lane"]], "lane RAM"),
     ([ram_colours["tree"]], "tree RAM"),
     ([band_colour], "M7 reserved band"),
@@ -236,7 +240,11 @@ paint(core_mask, white, die_left, die_top)
 # as one flat region rather than as rows of cells.
 classes = list(colours)
 shapes = {name: pya.Region() for name in classes}
+spares = pya.Region()
 for name, (_, box) in cells.items():
+    if units[name] == "spares":
+        spares.insert(box)
+        continue
     shapes[colour_class(units[name])].insert(box)
 radius = max(1, round(1.0 * dbu / pitch))
 densities = numpy.array([blur(layout_mask(shapes[name].merged()), radius) for name in classes])
@@ -254,6 +262,10 @@ paint(band_mask, band_colour, die_left, die_top, 0.22)
 paint(band_mask * hatch(die_rows, die_columns), band_colour, die_left, die_top, 0.6)
 edges = layout_mask(band_region - band_region.sized(-pitch, 0))
 paint(edges, band_colour, die_left, die_top, 0.9)
+
+# SPARES
+# Each cluster is drawn a micron larger all round, so it shows at this scale.
+paint(layout_mask(spares.sized(dbu).merged()), spare_colour, die_left, die_top)
 
 # RAMS
 for kind, label, box in labelled_macros:

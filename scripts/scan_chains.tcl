@@ -135,7 +135,9 @@ dict for {chain record} $traced {
         lappend faults "chain $chain leaves the chain report's order at flop $index ([lindex $flops $index])"
     }
 }
+# Spare flops stay off the chains until an ECO uses one.
 foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $used $inst]} {
         lappend faults "[$inst getName] is on no chain"
     }

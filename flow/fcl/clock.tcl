@@ -41,8 +41,21 @@ foreach inst [macro_instances] {
 }
 
 # TREES
+# The spare flops are released from dont_touch while the tree is built, so
+# that the builder may hang them on a leaf, and held again before any repair.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+foreach inst $spare_flops {
+    if {[[$inst findITerm CLK] getNet] eq [$block findNet clk]} { error "clock: [$inst getName] is still on the clock root" }
+    $inst setDoNotTouch 1
+}
 detailed_placement
 
 # RAM BRANCHES

@@ -2,7 +2,7 @@ source flow/fcl/setup.tcl
 source flow/lib/flow.tcl
 set_thread_count $thread_count
 
-open_stage 2_2_pdn slow
+open_stage 2_3_spares slow
 read_constraints constraints/func.sdc
 set_dont_use $dont_use_cells
 set_parasitics_estimate

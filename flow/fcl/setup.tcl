@@ -61,6 +61,38 @@ set peak_power_mw 80.0                ;# upper end of the peak estimate, RAMs in
 set macro_power_mw {fakeregfile_32x46 1.5 fakeregfile_64x64 2.5}
 set ir_grid_budget_mv 16.0
 
+# SPARE CELLS
+# Clusters for metal-only ECOs, placed and fixed before global placement.
+# A cluster holds, by the final netlist's cell histogram by function:
+#   two scan flops, for a state bit or a pipeline stage (a quarter of the cells are flops)
+#   two inverters, the commonest gate and the complement of a mux select
+#   a buffer, to repeat a long wire or delay a hold path
+#   two NAND2 and two NOR2, the commonest two-input gates
+#   an AOI21 and an OAI21, for and-or logic in one stage
+#   an XOR2, for a compare or a parity fix
+#   an AO22, which stands in for the 2:1 mux that the kit lacks
+# Each master is the drive and flavor that the design uses most for its
+# function, since the xp drives are barred from the flow and SLVT is kept
+# out. The tie is the RVT cell, which the clock stage's tie repair (LVT ties)
+# leaves alone.
+set spare_prefix spare_
+set spare_rows {
+    {SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L TIELOx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R}
+    {BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+     AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R AO22x1_ASAP7_75t_R}
+}
+# A 12.96 x 10.8 um grid gives 71 clusters, about 1.5% of the routed cell
+# area. Half the logic area lies within 7 um of a cluster and all of it
+# within 25 um (Manhattan, reports/spares.txt).
+set spare_pitch {12.96 10.8}          ;# um, x and y between cluster centres
+# Squares over 80% local density after the tree in the first padded route
+# lay in the east band beside the tree RAMs and at the lane ends. Clusters
+# there take every other grid point. Zones are shares of the core, x0 y0 x1 y1.
+set spare_dense_zones {{0.80 0.0 0.92 1.0} {0.30 0.0 0.40 1.0}}
+set spare_edge_clearance 4.0          ;# um from the core edge, where the port buffers stand
+set spare_pin_channel 8.0             ;# um in front of each RAM's west pin edge, where its hold buffers stand
+set spare_search 4.0                  ;# um a cluster may move from its grid point
+
 # PLACEMENT
 set place_density 0.62
 # Legalization keeps a free site on each side of every cell. Without it, the

@@ -83,6 +83,8 @@ proc scan_stitch {chain_count ring_chain report_file} {
     set ring {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        # Spare flops join a chain only when an ECO puts them to use.
+        if {[string match $::spare_prefix* [$inst getName]]} continue
         switch [clock_port $inst] {
             clk { lappend core $inst }
             ring_clk { lappend ring $inst }

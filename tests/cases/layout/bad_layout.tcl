@@ -1,6 +1,7 @@
 # Deliberate faults for the routed mode of scripts/check_floorplan.tcl: a
-# third of the cells turned SLVT, a signal routed up to M8, and a signal wire
-# on M7 inside the middle reserved band.
+# third of the cells turned SLVT, a signal routed up to M8, a signal wire
+# on M7 inside the middle reserved band, a spare gate moved by two sites and
+# a spare flop taken off its clock.
 source flow/fcl/setup.tcl
 read_db $::env(CHECK_DB)
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -12,7 +13,7 @@ set db [ord::get_db]
 set index 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
+    if {[$master getType] ne "CORE" || [string match $spare_prefix* [$inst getName]]} continue
     if {[incr index] % 3} continue
     regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} name
     set twin [$db findMaster $name]
@@ -57,5 +58,13 @@ set via [$tech findVia VIA78]
 
 route {s_axis_tdata[0]} [list [list M7 $outside $y0] [list $outside $y1] $via [list $outside $y1] [list [expr {$outside + 20000}] $y1]]
 route {s_axis_tdata[1]} [list [list M7 $inside $y0] [list $inside $y1]]
+
+# SPARES
+set spare [$block findInst ${spare_prefix}00_xor2_1]
+lassign [$spare getLocation] x y
+$spare setPlacementStatus PLACED
+$spare setLocation [expr {$x + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+$spare setPlacementStatus FIRM
+[[$block findInst ${spare_prefix}01_sdfh_1] findITerm CLK] disconnect
 
 write_db $::env(BAD_DB)
