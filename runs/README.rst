@@ -36,3 +36,4 @@ together.
    "release 1.0, 9e4c07d", "routed ECO (nothing to repair), fill, final", "+32.9", "0", "+2.5 (FF)", "", "0 router markers", "11,181", "release-1.0.rst"
    "release 1.0, 0bf8792", "make signoff and signoff --release, SIGNOFF PASS", "+25.9 (sign-off)", "0", "+2.5 (sign-off)", "", "0 router, deck and LVS clean", "11,181", "release-1.0.rst"
    "MBIST read counts, e71de43", "bench, mutants, coverage and gatesim on the release netlists", "", "", "", "", "", "", "mbist-read-counts.rst"
+   "ring read deadline, read_deadline run", "bench, coverage and mutants on the RTL, own gate run on the synthesized netlist", "", "", "", "", "", "", "ring-read-deadline.rst"

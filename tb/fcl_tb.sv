@@ -124,6 +124,8 @@ module fcl_tb;
   bit      checks_on = 1'b0;
   bit      finished = 1'b0;
   realtime watchdog_limit = 2000000.0;
+  realtime core_period = 0.941;
+  bit      core_clock_stopped = 1'b0;    // clk held low after its next falling edge
 
   // CASE DATA
 
@@ -1646,6 +1648,102 @@ module fcl_tb;
     check_counters();
   endtask
 
+  // READ DEADLINE
+
+  // The acknowledge comes at least three core edges after the request, 40 ns
+  // or more at this period, and the node takes it by byte 11 only if it rises
+  // within 30 ns of byte 3. Every read is therefore late.
+  localparam realtime LATE_CORE_PERIOD = 20.0;
+  localparam realtime SLOW_CORE_PERIOD = 4.0;     // 5 core and 3 ring cycles still fit in 40 ns
+  localparam int RESTART_CYCLES = 12;      // ring cycles for a held request to finish at full speed
+  localparam int LATE_HANDSHAKE = 40;      // the same at LATE_CORE_PERIOD
+
+  task automatic stop_core_clock();
+    core_clock_stopped = 1'b1;
+    @(negedge clk);
+  endtask
+
+  task automatic set_core_period(input realtime period);
+    core_period = period;
+    repeat (2) @(negedge clk);
+  endtask
+
+  task automatic late_read_expect(input int tag, input string clock_state);
+    logic [7:0] status;
+    logic [31:0] data;
+    ring_wait(tag, status, data);
+    if (status != STATUS_BUSY || data != 32'h0)
+      fail($sformatf("read with the core clock %s: status %h data %h, expected BUSY and zero",
+                     clock_state, status, data));
+  endtask
+
+  task automatic back_to_back_reads_expect(input logic [31:0] threshold_value, input string after);
+    logic [15:0] addresses [3];
+    logic [31:0] expected [3];
+    int tags [3];
+    logic [7:0] status;
+    logic [31:0] data;
+    addresses = '{THRESHOLD, ID, THRESHOLD};
+    expected = '{threshold_value, 32'(engines), threshold_value};
+    foreach (addresses[i])
+      ring_frame(8'h00, OP_READ, addresses[i], 32'h0, 16, tags[i]);
+    foreach (addresses[i]) begin
+      ring_wait(tags[i], status, data);
+      if (status != STATUS_OK || data != expected[i])
+        fail($sformatf("read %0d of %h after %s: status %h data %h, expected OK and %h",
+                       i, addresses[i], after, status, data, expected[i]));
+    end
+  endtask
+
+  task automatic test_read_deadline();
+    logic [7:0] status;
+    logic [31:0] data;
+    int tag;
+
+    bench_start(20000.0);
+    reg_write(THRESHOLD, 32'h7);
+    reg_expect(THRESHOLD, 32'h7);
+
+    // Core clock stopped before the frame
+    stop_core_clock();
+    ring_frame(8'h00, OP_READ, THRESHOLD, 32'h0, 16, tag);
+    late_read_expect(tag, "stopped");
+
+    // The unanswered request still holds the node
+    access_expect(1'b1, THRESHOLD, 32'h2, STATUS_BUSY);
+    access_expect(1'b0, ID, 32'h0, STATUS_BUSY);
+
+    core_clock_stopped = 1'b0;
+    repeat (RESTART_CYCLES) @(posedge ring_clk);
+    back_to_back_reads_expect(32'h7, "the core clock restarted");
+
+    // Core clock stopped once the request has risen, restarted after byte 11
+    ring_frame(8'h00, OP_READ, THRESHOLD, 32'h0, 16, tag);
+    wait (sampled_tag == tag && sampled_position == 3);
+    stop_core_clock();
+    wait (sampled_tag == tag && sampled_position == 12);
+    core_clock_stopped = 1'b0;
+    late_read_expect(tag, "stopped within the frame");
+    repeat (RESTART_CYCLES) @(posedge ring_clk);
+    back_to_back_reads_expect(32'h7, "a restart within the frame");
+
+    // Slowed core clock, a late read and a posted write
+    set_core_period(LATE_CORE_PERIOD);
+    ring_frame(8'h00, OP_READ, ID, 32'h0, 16, tag);
+    late_read_expect(tag, "at 20 ns");
+    repeat (LATE_HANDSHAKE) @(posedge ring_clk);
+    access_expect(1'b1, THRESHOLD, 32'h4, STATUS_OK);
+    repeat (LATE_HANDSHAKE) @(posedge ring_clk);
+
+    // A slower clock that still meets byte 11
+    set_core_period(SLOW_CORE_PERIOD);
+    reg_expect(THRESHOLD, 32'h4);
+    reg_expect(ID, 32'(engines));
+
+    set_core_period(clk_period);
+    back_to_back_reads_expect(32'h4, "the slowed clock");
+  endtask
+
   // MBIST
 
   // Some sequencer faults cannot show at the ports. A BIST read enable that
@@ -1936,11 +2034,13 @@ module fcl_tb;
       clk_period = 0.941;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    high = $floor(clk_period * 500.0) / 1000.0;
+    core_period = clk_period;
     fork
       forever begin
-        #(clk_period - high) clk = 1'b1;
+        high = $floor(core_period * 500.0) / 1000.0;
+        #(core_period - high) clk = 1'b1;
         #(high) clk = 1'b0;
+        wait (!core_clock_stopped);
       end
       begin
         #1.234;
@@ -1959,6 +2059,7 @@ module fcl_tb;
       "mbist_stuck": test_mbist(1'b1);
       "voter": test_voter();
       "parity": test_parity();
+      "read_deadline": test_read_deadline();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
