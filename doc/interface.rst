@@ -206,13 +206,20 @@ Status  Name        Meaning
 0x01    OK          read data valid, or write accepted
 0x02    BUSY        the previous access of this node had not finished when this
                     one started, or a read's data was not back by byte 11.
-                    Nothing was done for this frame
+                    Bytes 12 to 15 are zero. Nothing was done for this frame,
+                    except that a late read is still done once in the core
 0x03    CORE_RESET  the core domain was in reset when the access started, or a
                     core reset began during it. A write may have been done
                     once or not at all, and a read returns zero
 0x04    REJECTED    unknown opcode, read of an unmapped or write-only address,
                     or a RAM read that is not allowed now. Nothing was done
 ======  ==========  ===========================================================
+
+A late read happens when ``clk`` is stopped or much slower than
+``ring_clk``. The core performs it once ``clk`` runs, and the node drops the
+response. A late read of ``COUNTER_LO`` therefore still loads the upper
+half that ``COUNTER_HI`` returns next (bench run ``read_deadline`` checks
+the status and the recovery, not this latch).
 
 When more than one status applies at the start of an access, the first of
 REJECTED (unknown opcode), CORE_RESET and BUSY is given. An unknown opcode is
