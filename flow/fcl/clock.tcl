@@ -89,6 +89,7 @@ if {![llength $leaves]} { error "clock: no leaf buffer on the ungated clk tree" 
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set index 0
+set lower_feeds {}
 foreach inst [macro_instances] {
     lassign [[$inst findITerm rclk] getAvgXY] found pin_x pin_y
     set nearest ""
@@ -101,6 +102,7 @@ foreach inst [macro_instances] {
         }
     }
     set feed [[$nearest findITerm A] getNet]
+    lappend lower_feeds $feed
     set parent [$feed getFirstOutput]
     if {$parent ne "NULL"} { set feed [[[$parent getInst] findITerm A] getNet] }
     set buffer [odb::dbInst_create $block [$db findMaster $ram_clock_buffer] ram_clock_buffer_$index]
@@ -161,6 +163,47 @@ while {1} {
     set previous $offset
 }
 detailed_placement
+
+# RAM BRANCH DEPTH
+# Where the nearest leaf sits high in the tree, the feed two levels up
+# clocks the RAM early: with the spare flops on the tree, engine RAM 0 came
+# 49 ps before the register mean at SS, over the 47 ps limit. A RAM that is
+# more than 30 ps early moves down to the leaf's own input net when that
+# brings it nearer the mean.
+proc ram_offsets {} {
+    estimate_parasitics -placement
+    set registers {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        lappend registers [expr {1e12 * [dict get $corners slow]}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set offsets {}
+    foreach inst [macro_instances] {
+        set arrivals [::clock_arrival::at_vertex [lindex [[get_pins "[$inst getName]/rclk"] vertices] 0] rise]
+        lappend offsets [expr {1e12 * [dict get [dict get $arrivals clk] slow] - $mean}]
+    }
+    return $offsets
+}
+set offsets [ram_offsets]
+set index 0
+foreach inst [macro_instances] offset $offsets {
+    if {$offset < -30.0} {
+        set buffer [$block findInst ram_clock_buffer_$index]
+        set input [$buffer findITerm A]
+        set upper [$input getNet]
+        $input disconnect
+        $input connect [lindex $lower_feeds $index]
+        set moved [lindex [ram_offsets] $index]
+        if {abs($moved) < abs($offset)} {
+            puts [format "ram branch   %-40s moved down to %s, %.1f ps to %.1f ps from the mean" \
+                [$inst getName] [[lindex $lower_feeds $index] getName] $offset $moved]
+        } else {
+            $input disconnect
+            $input connect $upper
+        }
+    }
+    incr index
+}
 
 # SCAN ORDER
 scan_reorder $report_dir/scan_chains.txt $report_dir/scan_order.txt

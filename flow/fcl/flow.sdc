@@ -19,3 +19,15 @@ set_false_path -setup -from [get_ports scan_en]
 set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 # No hold relation across asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+
+# RESET-GATED OUTPUTS
+# The timing models count an output from the earliest clock insertion, about
+# 100 ps before the register mean that the function constraints count from,
+# and the first run with spare cells missed the model budget of
+# s_axis_tready by 12 ps (m_axis_tvalid kept 4 ps). Before the routed ECO
+# the two outputs are asked for 90 ps more, so repair leaves that margin.
+# The routed ECO judges misses on the function budgets alone.
+if {![info exists ::routed_eco]} {
+    set_output_delay {*}$clk_outside -max [expr {425 + 90}] [get_ports s_axis_tready]
+    set_output_delay {*}$clk_outside -max [expr {470 + 90}] [get_ports m_axis_tvalid]
+}

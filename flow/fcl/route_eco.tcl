@@ -7,6 +7,7 @@ set_thread_count $route_thread_count
 open_stage 5_2_route {slow fast}
 set_placement_padding -global -left $cell_padding_sites -right $cell_padding_sites
 set ::clock_tree_built 1
+set ::routed_eco 1
 read_constraints $flow_sdc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
