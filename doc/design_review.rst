@@ -159,3 +159,62 @@ Second review
        mode (``signoff --early`` constrained and sdc, and slack at sign-off);
        sign-off ``crossings`` holds the raw resets to the synchronizer
        chains; ``core_reset`` checks the port behaviour
+
+Release 1.1 review
+------------------
+
+The plan for spare cells and for the routed ECO on routed parasitics was
+reviewed before the work began. Each finding is fixed in the flow, and the
+last column names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S5
+     - Spare flops with a tied clock leave an unclocked register for timing
+       and trip the scan stitch. Spare flops of a master that the activity
+       models lack stop the IR view.
+     - serious
+     - Spare flops hang on a leaf of the ungated ``clk`` tree, the scan
+       stitch and the chain checks skip ``spare_`` instances, and the spares
+       use only masters that the design already has (SDFHx1 LVT among them),
+       so the activity build has a model for each.
+     - trial run (``runs/spares-trial.rst``): sign-off ``constrained`` and ``clocks`` pass on its final database, and the activity build takes every spare master; the project's IR view on spares ran first in the release 1.1 run (``runs/release-1.1.rst``)
+   * - S6
+     - Allow or except lists for spares either match nothing and fail, or
+       hide a moved or resized spare from a later ``[frozen]`` check.
+     - serious
+     - No list entry is added for the spares. ``make check-layout`` holds
+       each spare to the place, master, status and connections that the
+       spare stage wrote.
+     - no entry in ``signoff/fcl.toml`` names a spare; the trial's sign-off run passed (29 checks); ``make check-layout`` spare section, refused on a damaged copy (``make check-layout-bad``)
+   * - S7
+     - Wire-load and global-route estimates are not the sign-off parasitics.
+       At the first full pass FF hold moved by up to 6.6 ps between estimate
+       and extraction, and release 1.0 has +2.5 ps of FF hold margin.
+     - serious
+     - The routed ECO finds its misses on the extracted parasitics, gives the
+       resizer the routed block's own global routes, extracts again after its
+       route and fails if a miss that it was asked to repair remains.
+     - qualification of the routed ECO (``runs/eco-qualification.rst``)
+   * - S8
+     - Spares added before the outline is sized grow the die past the goal,
+       and tie cells that the clock stage rewrites double the spares'
+       footprint in the densest rows.
+     - serious
+     - The spare stage runs on the fixed outline and grid, every spare and
+       its own RVT tie is dont_touch (the tie repair works on the LVT ties),
+       and the grid is thinned in the dense zones.
+     - trial run: die 18,653.2 um2, 994 spares and 71 RVT ties after the clock stage, no global-route overflow, 5 clusters in squares over 80% (``runs/spares-trial.rst``)
+   * - S9
+     - No bench run stopped or slowed ``clk`` while the ring read a
+       register, so the BUSY answer at byte 11 was never exercised.
+     - minor
+     - A bench run stops and slows the core clock around ring reads.
+     - ``read_deadline`` (``runs/ring-read-deadline.rst``)

@@ -297,6 +297,36 @@ netlist of the release run, with no mismatch (run record "MBIST and scan
 shift on the final netlist"): 2,693 bits checked in 912 cycles, the
 lengths and patterns as in the table.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+The base layers hold 71 clusters of spare cells (``spare_NN_*``), so a logic
+fix after tape-out changes the metal and via layers alone. The mix, grid and
+keep-outs are in the specification (Floorplan, Spare cells). Every spare is
+fixed and dont_touch in the database, its inputs are tied low through the
+cluster's own ``TIELOx1_ASAP7_75t_R`` and its outputs are open.
+
+A metal-only ECO on the final database goes as follows:
+
+- Pick the nearest cluster with the cells that the fix needs. Disconnect
+  each used input from the cluster's tie net and connect it and the output
+  to the fix's nets. The cells, their places and the fill stay as they are.
+- Take the wires off every net whose pins changed, then route them again
+  from incremental global routing (``global_route -start_incremental`` and
+  ``-end_incremental``, then ``detailed_route``). Only M2 to M7 and the vias
+  V1 to V7 change. M1, which carries the cell pins and the rails, the cells'
+  own layers and the M8 and M9 grid do not.
+- A spare flop already has its clock from a leaf of the ungated ``clk`` tree.
+  To keep full scan, it joins the chain of its column: its SI takes the
+  output of the flop before it in the chain order (``fcl_scan_chains.txt``),
+  the next flop's SI takes its QN, and its SE joins the scan-enable net of
+  the flop before it.
+  The chain grows by one flop and its pattern inverts, which the chain file
+  and the tester's patterns must follow. A threshold swap changes an implant
+  layer, so a metal-only ECO repairs timing by routing alone.
+- Sign-off of the ECO compares it with this release by ``[frozen]`` with
+  ``keep = ["base_layers"]``, which fails on any moved, resized or added cell.
+
 Memory test
 -----------
 

@@ -268,6 +268,63 @@ Data flows west to east along the horizontal layers M2, M4 and M6.
 - The RAMs are placed by a script that finds them by master name and orders
   them by lane and engine index (``flow/fcl/floorplan.tcl``).
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a logic fix after tape-out can be
+made in the metal layers alone. They are placed by their own stage
+(``flow/fcl/spares.tcl``, database ``2_3_spares``) once the outline, the grid
+and the pins are fixed and before global placement, so the die keeps its
+size and the placer works round them. Each spare and its tie cell is fixed
+(FIRM) and dont_touch, so no later stage removes, resizes or moves it.
+
+A cluster holds 14 cells in two adjacent rows. The mix follows the cell
+histogram of the netlist by function, and each master is the drive and
+flavor that the design uses most for its function (no xp drive, no SLVT):
+
+=======================  =====  ===================================================
+Master                   Count  Use
+=======================  =====  ===================================================
+SDFHx1_ASAP7_75t_L       2      a state bit or a pipeline stage, with scan
+INVx1_ASAP7_75t_R        2      the commonest gate, and a mux select's complement
+BUFx2_ASAP7_75t_L        1      a repeater or a hold delay
+NAND2x1_ASAP7_75t_R      2      two-input logic
+NOR2x1_ASAP7_75t_R       2      two-input logic
+AOI21x1_ASAP7_75t_R      1      and-or logic in one stage
+OAI21x1_ASAP7_75t_R      1      or-and logic in one stage
+XOR2x2_ASAP7_75t_R       1      a compare or a parity fix
+AO22x1_ASAP7_75t_R       1      the 2:1 mux, which the kit lacks
+TIELOx1_ASAP7_75t_R      1      the cluster's own tie
+=======================  =====  ===================================================
+
+- Every input of a cluster is tied low through its own tie cell, and the
+  outputs are open. The tie is the RVT cell, so the clock stage's tie repair,
+  which works on the LVT ties, leaves it alone.
+- Spare flops take their clock from a leaf of the ungated ``clk`` register
+  tree, so every register is clocked for timing, and their D, SI and SE are
+  tied. They are on no scan chain: the scan stitch and the chain checks skip
+  instances named ``spare_``, because a spare joins a chain only when an
+  ECO puts it to use (see the integration notes).
+- Clusters stand on a grid of 12.96 x 10.8 um over the logic rows, at least
+  4 um from the core edge (port buffers), clear of the RAM halos and of the
+  8 um pin channel in front of each RAM. Where the grid point falls in a keep-out
+  and no free place lies within 4 um, the point is skipped. In the east band
+  beside the tree RAMs (x from 80% to 92% of the core width) and at the lane
+  ends (30% to 40%), where the first padded route had its densest squares,
+  only every other grid point takes a cluster.
+
+The trial run with spares (run record ``runs/spares-trial.rst``) gives these
+figures:
+
+- 71 clusters, 994 cells, 142 of them flops, 128.4 um2, which is 1.4% of
+  the routed cell area and 0.73% of the core. The routed utilization rises
+  from 64.6% to 65.5% and the die is unchanged.
+- Half the logic area lies within 7 um of a cluster (Manhattan), and all of
+  it within 25 um, at the south edge beside tree RAM 5.
+- The spare flops add 69.8 fF of clock pins to the ``clk`` leaves and draw
+  0.19 mW at TT at the clock rate. The spares leak 0.5 uW at TT, 0.7% of the
+  standard-cell leakage.
+
 RTL freeze
 ----------
 

@@ -37,3 +37,4 @@ together.
    "release 1.0, 0bf8792", "make signoff and signoff --release, SIGNOFF PASS", "+25.9 (sign-off)", "0", "+2.5 (sign-off)", "", "0 router, deck and LVS clean", "11,181", "release-1.0.rst"
    "MBIST read counts, e71de43", "bench, mutants, coverage and gatesim on the release netlists", "", "", "", "", "", "", "mbist-read-counts.rst"
    "ring read deadline, read_deadline run", "bench, coverage and mutants on the RTL, own gate run on the synthesized netlist", "", "", "", "", "", "", "ring-read-deadline.rst"
+   "spare cells trial, e375686", "spares to global route, route, final and sign-off run (SIGNOFF PASS); view budgets and RAM clock skew failed", "+26.2 (sign-off)", "0", "+5.0 (sign-off)", "0", "0 router, deck and LVS clean", "9,110", "spares-trial.rst"

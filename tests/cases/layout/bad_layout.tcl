@@ -65,6 +65,9 @@ lassign [$spare getLocation] x y
 $spare setPlacementStatus PLACED
 $spare setLocation [expr {$x + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
 $spare setPlacementStatus FIRM
-[[$block findInst ${spare_prefix}01_sdfh_1] findITerm CLK] disconnect
+set flop [$block findInst ${spare_prefix}01_sdfh_1]
+$flop setDoNotTouch 0
+[$flop findITerm CLK] disconnect
+$flop setDoNotTouch 1
 
 write_db $::env(BAD_DB)
