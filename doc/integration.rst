@@ -300,8 +300,10 @@ lengths and patterns as in the table.
 Spare cells and metal-only ECOs
 -------------------------------
 
-The base layers hold 71 clusters of spare cells (``spare_NN_*``), so a logic
-fix after tape-out changes the metal and via layers alone. The mix, grid and
+From commit e375686 on, the flow puts 71 clusters of spare cells
+(``spare_NN_*``) into the base layers, so a logic fix after tape-out changes
+the metal and via layers alone. The views of release 1.0 have no spares, and
+no release with them has been signed off yet (README). The mix, grid and
 keep-outs are in the specification (Floorplan, Spare cells). Every spare is
 fixed and dont_touch in the database, its inputs are tied low through the
 cluster's own ``TIELOx1_ASAP7_75t_R`` and its outputs are open.

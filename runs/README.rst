@@ -38,3 +38,4 @@ together.
    "MBIST read counts, e71de43", "bench, mutants, coverage and gatesim on the release netlists", "", "", "", "", "", "", "mbist-read-counts.rst"
    "ring read deadline, read_deadline run", "bench, coverage and mutants on the RTL, own gate run on the synthesized netlist", "", "", "", "", "", "", "ring-read-deadline.rst"
    "spare cells trial, e375686", "spares to global route, route, final and sign-off run (SIGNOFF PASS); view budgets and RAM clock skew failed", "+26.2 (sign-off)", "0", "+5.0 (sign-off)", "0", "0 router, deck and LVS clean", "9,110", "spares-trial.rst"
+   "release 1.1 run, cf9a3a0", "make signoff from an empty build, killed in detailed route pass 1 (out of memory)", "+3.1 (GRT, flow SDC)", "0", "+9.6 (GRT, FF)", "0", "", "9,111", "release-1.1-run.rst"

@@ -109,6 +109,30 @@ Two runs failed in the bench, not in MBIST:
   bit 1 as 1, and the bench stopped at ten errors (``result 00000002605a5a5a,
   expected 00000000605a5a5a``).
 
+Stuck bit in each RAM, trial netlist with spares
+------------------------------------------------
+
+The runs above are now a script, ``scripts/mbist_stuck_runs.sh``, which runs
+the bench binary of a gatesim build with a bit stuck at 1 in each RAM in
+turn (lowest and highest data bit, bit 1 for lane RAM 0 as above), once
+clean, and once as a control: the plain ``mbist`` test with a stuck bit in
+tree RAM 2, which must fail. On the final netlist of the spare-cell trial
+(``runs/spares-trial.rst``, gatesim build of its sign-off run):
+
+::
+
+  MBIST STUCK PASS: 29 runs passed, the control run failed
+
+The control run failed as it must, on the fail bit of tree RAM 2:
+
+::
+
+  ERROR at 1698.734 ns: STATUS 0000000d after MBIST, status 01
+  ERROR at 1788.734 ns: read of 0003 returned 00000400, expected 00000000
+
+The 29 runs took 54 s on one thread. No release netlist with spares exists
+yet, so the runs have not been made on one.
+
 Scan shift
 ----------
 

@@ -78,9 +78,44 @@ What stays open or estimated:
   changes the bench file list in `design.json`, which synthesis reads too, so
   `make signoff` on it runs the whole flow again, and it has not been run
   there. The RTL and the layout are those of release 1.0.
-- Coverage misses three lines and one branch of `rtl/fcl_ring_node.sv`
-  (lines 211 to 213).
+- Coverage missed three lines and one branch of `rtl/fcl_ring_node.sv`
+  (lines 211 to 213) in the release run. The bench run `read_deadline`,
+  added after the release, reaches them (100% of lines and branches,
+  `runs/ring-read-deadline.rst`).
 - Detailed routing depends on its thread count (below).
+
+## After release 1.0: spare cells and the routed ECO, not yet released
+
+Since release 1.0 the flow has spare cells for metal-only ECOs and a routed
+ECO that works on the routed block's parasitics. No release has been signed
+off with them yet, so the figures above remain those of release 1.0.
+
+- Spare cells: a stage of their own (`flow/fcl/spares.tcl`, database
+  `2_3_spares`) places 71 fixed, dont_touch clusters (994 cells, 142 of them
+  scan flops on the ungated `clk` tree, off the chains) on the fixed outline
+  before global placement. The specification (Floorplan, Spare cells) gives
+  the mix, grid and keep-outs, and the integration notes say how a
+  metal-only ECO uses them. A trial run with them routed clean and passed
+  `signoff` on its own final database (SIGNOFF PASS, 29 passed, setup
+  +26.2 ps at SS, hold +5.0 ps at FF, 53,147 cells, 2.00% drop at 57.0 mW),
+  but two of the project's own checks failed on it: the view budget of
+  `s_axis_tready` at SS (498.0 ps against 486.0 ps) and the skew of engine
+  RAM 0's clock pins at SS (49.4 ps against 47 ps). Commit cf9a3a0 fixes both
+  in the flow (`runs/spares-trial.rst`); the fixes have been run through the
+  clock stage only.
+- Routed ECO: misses are counted per corner on the extracted parasitics, the
+  resizer estimates from the block's own global routes, and after its route
+  the stage extracts again and fails on any miss left (`flow/fcl/route_eco.tcl`).
+  It ran with nothing to repair on the trial's route. Its qualification with
+  raised hold uncertainty is recorded in `runs/eco-qualification.rst` where
+  it has been made.
+- The release run of commit cf9a3a0 from an empty build (make signoff with
+  the route on 14 threads) was stopped by the machine's out-of-memory killer
+  in its second detailed-route pass, while other runs shared the machine
+  (`runs/release-1.1-run.rst`). Release 1.1 needs that run again, alone on
+  the machine, then `signoff run signoff/fcl.toml --release`.
+- The stuck-bit MBIST runs per RAM (`scripts/mbist_stuck_runs.sh`) passed on
+  the trial's final netlist, not yet on a released one (`runs/mbist-scan.rst`).
 
 ## RTL freeze
 
