@@ -395,6 +395,9 @@ on the register tree rather than on a tree of their own, because the tree
 builder would otherwise clock the RAMs well before their flops and the RAM
 inputs would need many hold buffers. The clock gates of the table words and
 pipeline stages sit at the leaves of the tree and are balanced with it.
+A RAM's branch buffer is fed two levels above its nearest register leaf,
+or one level above where that leaf sits high in the tree and the RAM would
+otherwise come more than 30 ps before the register mean at SS.
 ``ring_clk`` has its own small tree for the ring node. Tree buffers are LVT
 and the tree is routed on M4 to M7.
 
@@ -552,6 +555,14 @@ hold at FF, and the converged route at +32.9 ps and +2.5 ps with no miss, so
 the routed ECO had nothing to repair (run record "Release 1.0").
 
 The routed ECO repairs on extracted parasitics and keeps no margin.
+
+Before the routed ECO the flow constraints also ask the reset-gated outputs
+``s_axis_tready`` and ``m_axis_tvalid`` for 90 ps more than their budgets.
+The timing models count an output from the earliest clock insertion, about
+100 ps before the register mean that the function constraints count from,
+and the spare-cell trial missed the model budget of ``s_axis_tready`` by
+12 ps while the timer gave it +43.2 ps (run record
+``runs/spares-trial.rst``).
 
 Credit loop and result buffer
 -----------------------------
