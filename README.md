@@ -106,9 +106,11 @@ off with them yet, so the figures above remain those of release 1.0.
 - Routed ECO: misses are counted per corner on the extracted parasitics, the
   resizer estimates from the block's own global routes, and after its route
   the stage extracts again and fails on any miss left (`flow/fcl/route_eco.tcl`).
-  It ran with nothing to repair on the trial's route. Its qualification with
-  raised hold uncertainty is recorded in `runs/eco-qualification.rst` where
-  it has been made.
+  It ran with nothing to repair on the trial's route. Its qualification, on
+  a copy of a routed database with the hold uncertainty raised until about
+  50 endpoints miss at FF, was started on the trial's route and has not
+  finished, so the repair path (swaps, buffers, incremental route, the
+  check after extraction) is not yet shown on this block.
 - The release run of commit cf9a3a0 from an empty build (make signoff with
   the route on 14 threads) was stopped by the machine's out-of-memory killer
   in its second detailed-route pass, while other runs shared the machine
