@@ -202,9 +202,9 @@ last column names the run or check that covers it.
      - The routed ECO finds its misses on the extracted parasitics, gives the
        resizer the routed block's own global routes, extracts again after its
        route and fails if a miss that it was asked to repair remains.
-     - qualification of the routed ECO with raised hold uncertainty, not yet
-       made (README); the no-miss path ran on the trial route
-       (``runs/spares-trial.rst``)
+     - qualification of the routed ECO (``runs/eco-qualification.rst``):
+       the check after extraction failed the stage on one hold endpoint left
+       at -0.7 ps, so the finding is not yet closed
    * - S8
      - Spares added before the outline is sized grow the die past the goal,
        and tie cells that the clock stage rewrites double the spares'

@@ -39,3 +39,4 @@ together.
    "ring read deadline, read_deadline run", "bench, coverage and mutants on the RTL, own gate run on the synthesized netlist", "", "", "", "", "", "", "ring-read-deadline.rst"
    "spare cells trial, e375686", "spares to global route, route, final and sign-off run (SIGNOFF PASS); view budgets and RAM clock skew failed", "+26.2 (sign-off)", "0", "+5.0 (sign-off)", "0", "0 router, deck and LVS clean", "9,110", "spares-trial.rst"
    "release 1.1 run, cf9a3a0", "make signoff from an empty build, killed in detailed route pass 1 (out of memory)", "+3.1 (GRT, flow SDC)", "0", "+9.6 (GRT, FF)", "0", "", "9,111", "release-1.1-run.rst"
+   "ECO qualification, hold uncertainty raised to 17.3 ps in a copy", "routed ECO on the spare-cell trial route: 8 swaps, 45 hold buffers, 90 nets, one route pass (75 min, 4 threads); FAIL, 1 hold endpoint left", "+24.5", "0", "-0.7 (FF)", "", "3,416 router markers after pass 0", "9,114", "eco-qualification.rst"

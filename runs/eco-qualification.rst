@@ -1,0 +1,193 @@
+Routed ECO on global-route estimates: qualification
+===================================================
+
+The routed ECO (``flow/fcl/route_eco.tcl``, stage ``5_3_eco``) keeps its
+order: misses are counted on the routed SPEF at SS and FF, threshold swaps
+between LVT and RVT come first, and buffers only for what the swaps leave.
+Two things changed:
+
+- The resizer no longer falls back to wire load models (EST-0027). The
+  stage loads the block's own global routes from the guides that the routed
+  database keeps (``grt::have_routes``), runs ``estimate_parasitics
+  -global_routing`` and reads the routed SPEF over the estimates again. The
+  nets that the resizer leaves alone keep their extracted parasitics, and
+  the nets that it changes are estimated from the incremental global route.
+- After its detailed route the stage extracts again, times SS and FF on the
+  new SPEF and fails, without writing ``5_3_eco.odb``, on any miss that is
+  left. The routed database is written first as ``5_3_eco.unchecked.odb``,
+  because extraction drops the router's patches, and is renamed once the
+  check passes.
+
+``reports/5_3_eco_repair.txt`` holds the misses before the swaps, after the
+swaps and after the new extraction, the swaps, the cells that the resizer
+added, the nets rerouted and the router's time. With no miss the stage saves
+the routed database unchanged, copies ``5_2_route.spef`` and routes nothing.
+
+How the runs were made
+----------------------
+
+Every run used a copy of the checkout at 72176ba with the new script, a
+build folder of its own under ``/var/cache/fcl/eco`` and a copy of the
+routed database of the spare-cell trial (``runs/spares-trial.rst``), which
+had routed with 0 markers, setup +27.4 ps at SS and hold +5.0 ps at FF. The
+routed ECO ran ``openroad`` directly with ``BUILD_DIR`` set and 4 threads,
+beside other runs on the machine.
+
+To make misses, the copy's ``flow/fcl/flow.sdc`` raised the hold
+uncertainty of every clock from 8 ps to 17.3 ps. The value was chosen by
+timing the routed SPEF at FF first:
+
+===========  =============================
+Uncertainty  Hold endpoints missing at FF
+===========  =============================
+16 ps        12
+17 ps        36
+17.5 ps      61
+18 ps        105
+===========  =============================
+
+No hold endpoint misses at SS below 28 ps. The raised uncertainty lives only
+in the copy.
+
+Repair
+------
+
+::
+
+  routed misses: {setup slow} 0 {setup fast} 0 {hold slow} 0 {hold fast} 53 max_slew 0 max_capacitance 0 max_fanout 0
+  slower swaps for hold: 8 cells: _40276_ _58599_ _58149_ _58029_ _42507_ _58175_ _57598_ _40136_
+  routed misses after 8 swaps: {setup slow} 0 {setup fast} 0 {hold slow} 0 {hold fast} 46 max_slew 0 max_capacitance 0 max_fanout 0
+  [INFO RSZ-0046] Found 46 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 28 hold buffers.
+  route ECO: 90 nets rerouted, 45 cells added, 0 resized, 0 removed
+
+The eight swaps took LVT cells on missing hold paths to RVT and mended 7
+endpoints without a new wire. The resizer then mended the other 46 on the
+global-route estimates. It added 45 cells, all ``BUFx2_ASAP7_75t_R`` named
+``hold*``, although its summary line counts 28. Legalization moved only the
+new cells (45 cells, 6.5 um at most). Each buffer splits one net, so 90 nets
+lost their wires. ``grep -c EST-0027`` gives 0 on the log of every run of
+the new script, where the routed ECO of release 1.0 printed ``[WARNING
+EST-0027] no estimated parasitics. Using wire load models.``
+(``runs/release-1.0.rst``).
+
+Detailed route
+--------------
+
+The router walks every region of the block in each pass, however few nets
+lost their wires, so a pass costs what a pass of the whole route costs on
+the same threads. The first attempt ran with the flow's 20 passes:
+
+=====  ===========  ==========  ========================
+Pass   Threads      Minutes     Markers after
+=====  ===========  ==========  ========================
+0      4            69.5        3,416
+1      4            69.3        3,338
+2      4            stopped     DRT-1231 on two pins
+=====  ===========  ==========  ========================
+
+Pass 0 used 4 h 35 min of CPU time, and the router held up to 21.9 GB. The
+markers are almost all metal spacing on M1 and M2, spread over the whole
+block, and the second pass hardly reduced them:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 3338.
+  Viol/Layer          M1     M2     M3
+  Metal Spacing     1264   2067      3
+  Short                0      4      0
+
+The block had routed clean in ``5_2_route``, and the ECO touched 90 nets,
+so these markers are not those of the new wires. The clean run of
+``runs/route-time.rst`` showed the same figures (1,268 and 2,151 markers)
+in its routed ECO before it was stopped. Pass 2 began with two DRT-1231
+errors, on pins of nets that the ECO did not touch:
+
+::
+
+  [ERROR DRT-1231] Pin g_lane\[0\].u_ram.u_macro/rdata_out[0] does not have access point
+  [ERROR DRT-1231] Pin g_engine\[0\].u_engine.stage4_bins\[9\]_reg/SE does not have access point
+
+The router went on with the pass after them. The run was stopped at 03:37
+UTC, 4 minutes into pass 2, so that a complete stage fitted in the working
+session. It was run again with ``ROUTE_END_ITERATION=0``, the first pass
+alone, to reach the extraction and the check.
+
+Result
+------
+
+The run with the first pass alone repaired, routed, extracted and then
+failed on one hold endpoint at FF:
+
+::
+
+  route ECO: 8 threshold swaps, 3416 markers left, 4634 s
+  hold fast                    53           46        1
+  detailed route         4542 s on 4 threads over the whole block, 3416 markers left
+  result                 FAIL, misses on the new extraction (hold fast 1), 5_3_eco.odb not saved
+
+The repair was the same as in the first attempt. The router's pass took 75
+minutes (4 h 58 min of CPU time) for 90 nets and left the same 3,416
+markers. Timing on the new extraction (``reports/5_3_eco_timing.txt``):
+
+=========================  ==================  ======================
+Figure                     5_2_route, 17.3 ps  5_3_eco, new extraction
+=========================  ==================  ======================
+setup at SS                +27.4 ps            +24.5 ps
+setup at FF                +233.2 ps           +232.2 ps
+hold at SS                 +12.9 ps            +14.9 ps
+hold at FF                 -4.3 ps             -0.7 ps
+hold endpoints at FF       53                  1
+slew, capacitance, fanout  0                   0
+cells                      53,147              53,192
+cell area                  9,110.2 um2         9,113.5 um2
+router markers             0                   3,416
+=========================  ==================  ======================
+
+The endpoint left is ``u_voter.stage13_handle[13]_reg/D``, at -0.68 ps on
+the routed SPEF before the ECO and -0.7 ps after it. The resizer read it as
+met and put no buffer on its path. Its launch net ``_11263_`` (fanout 2)
+got a hold buffer on its other branch, so the resizer estimated that net
+from the global route again: 4.27 fF at FF against 3.15 fF extracted, which
+moved the endpoint to +3.0 ps in the resizer's timing. A changed net that
+is estimated heavier than the router makes it hides a hold miss from a
+repair without margin. A hold margin of 4 ps in the routed repair
+(``routed_margins`` in ``flow/fcl/eco.tcl``, zero now) would have covered
+this one. The stage's own check caught it, as intended.
+
+Failure on a miss left
+----------------------
+
+The check was forced once on the same database. A second copy of the
+script had its hold repair line removed, so the eight swaps ran and nothing
+else:
+
+::
+
+  hold fast                    53           46       46
+  result                 FAIL, misses on the new extraction (hold fast 46), 5_3_eco.odb not saved
+  Error: route_eco.tcl, 377 route ECO: misses on the new extraction (hold fast 46), 5_3_eco.odb not saved
+
+``openroad`` exited with status 1 after 3 min 56 s, and the build folder
+held ``5_3_eco.spef`` but no ``5_3_eco.odb``. Hold at FF read -4.3 ps, TNS
+-40.9 ps.
+
+With the constraints and script of commit 617213d the same database has
+no miss. The stage found none, swapped nothing, routed nothing and saved the database in
+2 min 37 s (21 s after the libraries and the SPEF were read), with the SPEF
+copied from ``5_2_route``.
+
+Not checked
+-----------
+
+- The routed ECO has not yet passed on a block that needs buffers. The
+  run failed on the hold endpoint above, and its route was not clean.
+- The router does not converge on the ECO: 3,416 markers after the first
+  pass and 3,338 after the second, on a block that had routed clean. Their
+  cause was not found. Pass 2 was not completed, so it is not known whether
+  DRT-1231 stops the router at the end of a pass, and the stage's second
+  route for DRT-1231 nets has not run on this block.
+- The fix for the endpoint (a hold margin) was not tried, because a second
+  ECO route did not fit in the working session.
+- Sign-off was not run on any database of these runs.
+- The router needed about 21 GB beside the other runs of the machine.

@@ -106,11 +106,13 @@ off with them yet, so the figures above remain those of release 1.0.
 - Routed ECO: misses are counted per corner on the extracted parasitics, the
   resizer estimates from the block's own global routes, and after its route
   the stage extracts again and fails on any miss left (`flow/fcl/route_eco.tcl`).
-  It ran with nothing to repair on the trial's route. Its qualification, on
-  a copy of a routed database with the hold uncertainty raised until about
-  50 endpoints miss at FF, was started on the trial's route and has not
-  finished, so the repair path (swaps, buffers, incremental route, the
-  check after extraction) is not yet shown on this block.
+  It ran with nothing to repair on the trial's route. Its qualification on a
+  copy of the trial's route with the hold uncertainty raised to 17.3 ps (53
+  hold misses at FF) failed its own final check: 8 swaps and 45 buffers left
+  one endpoint at -0.7 ps at FF after re-extraction, and the ECO route (pass
+  0 only, 75 min on 4 threads over the whole block) left 3,416 router
+  markers (`runs/eco-qualification.rst`). The stage is not yet fit to repair
+  a real miss.
 - The release run of commit cf9a3a0 from an empty build (make signoff with
   the route on 14 threads) was stopped by the machine's out-of-memory killer
   in its second detailed-route pass, while other runs shared the machine
