@@ -554,7 +554,14 @@ With these, global route ended at +4.6 ps of setup at SS and +9.9 ps of
 hold at FF, and the converged route at +32.9 ps and +2.5 ps with no miss, so
 the routed ECO had nothing to repair (run record "Release 1.0").
 
-The routed ECO repairs on extracted parasitics and keeps no margin.
+The routed ECO counts misses on extracted parasitics with no margin, so a
+block with no miss is left as it is. Once it finds a hold miss, its hold
+repair keeps 4 ps: the resizer estimates each net that it changes from the
+global route, and in the stage's qualification one changed net was
+estimated at 4.27 fF against 3.15 fF extracted, which read a -0.7 ps
+endpoint as +3.0 ps and left it unrepaired (run record
+``runs/eco-qualification.rst``). Setup, slew and capacitance keep no margin
+there.
 
 Before the routed ECO the flow constraints also ask the reset-gated outputs
 ``s_axis_tready`` and ``m_axis_tvalid`` for 90 ps more than their budgets.
