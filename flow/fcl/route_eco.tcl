@@ -297,8 +297,28 @@ write_report $report_dir/5_3_eco_nets.txt \
 # On a routed block the router can stop with DRT-1231 on a pin without an
 # access point, on a net that the ECO did not touch. The wires of the nets
 # that it names are then removed too, and the route is run once more.
+#
+# The tree builder gives the clock nets a non-default rule of double spacing.
+# Read back from a routed database, their kept wires break that rule at the
+# cell pins, against the supply rails on M1 and M2: in the stage's
+# qualification the first pass left 3,416 markers on a block that had routed
+# clean, 3,356 of their sources on clock nets and 2,979 clock against VDD or
+# VSS, on 1,343 of the 1,452 nets with the rule, and the second pass hardly
+# lowered them (runs/eco-qualification.rst). The kept wires passed the
+# layout rules at sign-off, so the rule is taken off each net whose wires
+# are kept while the router runs, and put back after it. A rerouted net
+# keeps its rule.
 set access_nets {}
+set markers 0
+set rules_cleared [dict create]
 if {[dict size $changed] > 0} {
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [dict exists $changed [$net getName]]} continue
+        dict set rules_cleared [$net getName] [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+    puts "route ECO: non-default rule taken off [dict size $rules_cleared] nets whose wires are kept"
     set route_start [clock seconds]
     set router_log $report_dir/5_3_eco_droute.log
     utl::teeFileBegin $router_log
@@ -317,14 +337,20 @@ if {[dict size $changed] > 0} {
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "route ECO: DRT-1231 on $pin, which has no net" }
             set net [$iterm getNet]
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            if {[dict exists $rules_cleared [$net getName]]} {
+                $net setNonDefaultRule [lindex [dict get $rules_cleared [$net getName]] 1]
+                dict unset rules_cleared [$net getName]
+            }
             lappend access_nets [$net getName]
         }
         puts "route ECO: DRT-1231 on [llength $access_nets] nets, their wires removed: $access_nets"
         detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
     }
     set route_seconds [expr {[clock seconds] - $route_start}]
+    dict for {name cleared} $rules_cleared { [lindex $cleared 0] setNonDefaultRule [lindex $cleared 1] }
     set routed 1
-    set result "[count_drc_markers $report_dir/5_3_eco_drc.rpt] markers left"
+    set markers [count_drc_markers $report_dir/5_3_eco_drc.rpt]
+    set result "$markers markers left"
 } else {
     set result "nothing rerouted, route kept"
 }
@@ -360,19 +386,21 @@ lappend lines "" \
     "resizer                $resized cells resized, $added added, $removed removed" \
     "nets rerouted          [expr {[dict size $changed] + [llength $access_nets]}], of them [llength $access_nets] for DRT-1231"
 if {$routed} {
-    lappend lines "detailed route         $route_seconds s on $route_thread_count threads over the whole block, $result"
+    lappend lines "detailed route         $route_seconds s on $route_thread_count threads over the whole block, $result" \
+        "non-default rules      taken off [dict size $rules_cleared] nets with kept wires for the route, put back after"
 } else {
     lappend lines "detailed route         none, route kept"
 }
 
 # A miss left after the repair fails the stage, and so does one that the
-# repair brought in.
+# repair brought in or a router marker.
 set left {}
+if {$markers > 0} { lappend left "router markers $markers" }
 foreach kind $miss_kinds {
     if {[dict get $misses_after $kind] > 0} { lappend left "[join $kind { }] [dict get $misses_after $kind]" }
 }
 if {[llength $left] > 0} {
-    set verdict "misses on the new extraction ([join $left {, }]), 5_3_eco.odb not saved"
+    set verdict "left on the new route and extraction: [join $left {, }]; 5_3_eco.odb not saved"
     lappend lines "result                 FAIL, $verdict"
 } else {
     lappend lines "result                 pass, no miss on the new extraction"
