@@ -177,17 +177,47 @@ no miss. The stage found none, swapped nothing, routed nothing and saved the dat
 2 min 37 s (21 s after the libraries and the SPEF were read), with the SPEF
 copied from ``5_2_route``.
 
+Cause of the router markers
+---------------------------
+
+The marker report of the first-pass run (``reports/5_3_eco_drc.rpt``) was
+read after the run, net by net, against the routed database that the ECO
+started from:
+
+- 3,416 markers: metal spacing 1,264 on M1 and 2,070 on M2, the rest shorts
+  and end-of-line rules on M2 to M4.
+- 3,356 of the markers' net sources are clock nets. 2,979 markers pair a
+  clock net with VDD or VSS, 118 a clock net with a signal net, and 59 two
+  signal nets.
+- The tree builder gave 1,452 clock nets its non-default rule
+  ``CTS_NDR_0`` (18 nm wide, 36 nm spacing on M1 to M3). 1,343 of them
+  carry a marker.
+
+The same wires had routed with no marker in ``5_2_route`` and passed the
+layout rules at sign-off. The route has no wire on M1 (the router's wire
+length on M1 is 0 um), so the 1,264 M1 markers lie on via landings and pin
+shapes, next to the rails: the kept clock wires, read back from the
+database, are judged there against the rule's double spacing, which the
+first route did not apply at the pins. The router rips them up and
+reroutes them without clearing the markers, so the second pass hardly
+lowered them. This is the reading of the report; no route has yet run
+with the rule taken off. Commit dfdefd0 takes the
+rule off every net whose wires the ECO keeps while the router runs and puts
+it back after, and the stage now also fails on any marker left.
+
 Not checked
 -----------
 
 - The routed ECO has not yet passed on a block that needs buffers. The
   run failed on the hold endpoint above, and its route was not clean.
-- The router does not converge on the ECO: 3,416 markers after the first
-  pass and 3,338 after the second, on a block that had routed clean. Their
-  cause was not found. Pass 2 was not completed, so it is not known whether
+- The router did not converge on the ECO: 3,416 markers after the first
+  pass and 3,338 after the second, on a block that had routed clean. The
+  cause read from the marker report is above; the fix has not been run in
+  this record. Pass 2 was not completed, so it is not known whether
   DRT-1231 stops the router at the end of a pass, and the stage's second
   route for DRT-1231 nets has not run on this block.
-- The fix for the endpoint (a hold margin) was not tried, because a second
-  ECO route did not fit in the working session.
+- The fix for the endpoint, a hold margin of 4 ps in the routed repair once
+  a miss is found (commit 1938b97), was not tried in this record, because a
+  second ECO route did not fit in the working session.
 - Sign-off was not run on any database of these runs.
 - The router needed about 21 GB beside the other runs of the machine.
