@@ -33,7 +33,7 @@ export TMPDIR := /tmp
 export BUILD_DIR := $(BUILD)
 
 .PHONY: synth floorplan pdn spares ir-grid bumps check-bumps place cts grt route eco final gds image all ci ci-flow signoff \
-        check-floorplan check-floorplan-bad clock-skew clock-skew-bad signoff-early image-placed floorplan-image ram-libs clean
+        check-floorplan check-floorplan-bad vcd-scope-check clock-skew clock-skew-bad signoff-early image-placed floorplan-image ram-libs clean
 
 # RAM VIEWS FOR SIGN-OFF
 # Timing views of the RAMs without their placeholder power, which sign-off
@@ -269,7 +269,7 @@ include scripts/activity.mk
 # The activity is that of the final netlist in the workload test.
 $(VIEWS)/$(DESIGN)_ir.txt $(VIEWS)/$(DESIGN)_ir.png &: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN)_typical.spef \
         $(VIEWS)/$(DESIGN)_bumps.csv $(RAM_LIBS) $(ACTIVITY_VCD) $(ACTIVITY_LOG) \
-        $(call source,scripts/ir_report.tcl constraints/func.sdc) $(SETUP)
+        $(call source,scripts/ir_report.tcl scripts/vcd_scope.awk constraints/func.sdc) $(SETUP)
 	IR_SPEF=$(VIEWS)/$(DESIGN)_typical.spef IR_BUMPS=$(VIEWS)/$(DESIGN)_bumps.csv IR_REPORT=$(VIEWS)/$(DESIGN)_ir.txt \
 	    IR_PICTURE=$(VIEWS)/$(DESIGN)_ir.png IR_ACTIVITY=$(ACTIVITY_VCD) IR_ACTIVITY_LOG=$(ACTIVITY_LOG) \
 	    $(OPENROAD) -log $(LOGS)/views_ir.log scripts/ir_report.tcl
@@ -350,6 +350,22 @@ check-floorplan-bad: $(CHECK_DB) tests/cases/floorplan/bad_floorplan.tcl scripts
 	grep -q "^FAIL  chains: chain 4" $(LOGS)/check_floorplan_bad.log
 	@echo "check_floorplan refused the damaged database"
 
+# The IR report's scope filter keeps the block's scope of a small dump, drops
+# the testbench's reals (one with a code that begins with '#'), and refuses a
+# scope that the dump does not hold.
+VCD_CASE := tests/cases/views/tb_real.vcd
+vcd-scope-check: $(VCD_CASE) scripts/vcd_scope.awk
+	@mkdir -p $(BUILD)/tmp
+	awk -v scope=fcl_tb.dut -f scripts/vcd_scope.awk $(VCD_CASE) > $(BUILD)/tmp/vcd_scope.vcd
+	test "$$(grep -c '^ *\$$var ' $(BUILD)/tmp/vcd_scope.vcd)" = 3
+	test "$$(grep -c -E '^(0|1|b)' $(BUILD)/tmp/vcd_scope.vcd)" = 7
+	! grep -q -E '^r|high|first_time|module main' $(BUILD)/tmp/vcd_scope.vcd
+	if awk -v scope=fcl_tb.missing -f scripts/vcd_scope.awk $(VCD_CASE) > /dev/null 2> $(BUILD)/tmp/vcd_scope_missing.txt; then \
+	    echo "vcd_scope.awk took a scope that is not in the dump"; exit 1; \
+	fi
+	grep -q 'scope fcl_tb.missing is not in the dump' $(BUILD)/tmp/vcd_scope_missing.txt
+	@echo "vcd-scope-check: the block's scope kept, the testbench's reals dropped, a missing scope refused"
+
 # CI
 ci-flow: $(BUILD)/3_2_scan.odb check-bumps $(REPORTS)/ir_grid.txt
 
@@ -361,7 +377,8 @@ ci: $(RAM_LIBS)
 	$(MAKE) check-floorplan check-floorplan-bad CHECK_STAGE=3_2_scan
 	$(MAKE) signoff-early EARLY_STAGE=3_2_scan
 	$(MAKE) xcheck-rtl xcheck-bad
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) vcd-scope-check
+	@echo "ci: 6 passed, 0 failed"
 
 EARLY_STAGE ?= 3_place
 signoff-early: $(BUILD)/$(EARLY_STAGE).odb $(RAM_LIBS)

@@ -39,14 +39,23 @@ if {[file normalize $dump] ne [file normalize $activity]} { error "ir_report: $a
 set cycles [expr {$last_cycle - $first_cycle}]
 if {$records_in != $cycles} { error "ir_report: $records_in records in the $cycles cycles of the window, so not back to back" }
 
+# Only the block's scope of the dump is read: scripts/vcd_scope.awk drops
+# the testbench's own variables first, since OpenSTA's reader stops on a
+# real variable whose code begins with '#' (see the script).
+set dut_activity $work_dir/activity_dut.vcd
+if {[catch {exec awk -v scope=fcl_tb.dut -f scripts/vcd_scope.awk $activity > $dut_activity} message]} {
+    file delete $dut_activity
+    error "ir_report: scripts/vcd_scope.awk on $activity: $message"
+}
 sta::redirect_string_begin
 set failed [catch {
-    read_vcd -scope fcl_tb/dut $activity
+    read_vcd -scope fcl_tb/dut $dut_activity
     report_activity_annotation
 } message]
 set annotation [sta::redirect_string_end]
 puts -nonewline $annotation
-if {$failed} { error "ir_report: read_vcd $activity: $message" }
+file delete $dut_activity
+if {$failed} { error "ir_report: read_vcd $activity (its scope fcl_tb.dut): $message" }
 if {![regexp -line {^vcd +(\d+)$} $annotation - annotated] || ![regexp -line {^unannotated +(\d+)$} $annotation - unannotated]} {
     error "ir_report: no annotation summary after read_vcd $activity"
 }
@@ -284,7 +293,7 @@ lappend lines ""
 lappend lines [format "power        %.1f mW: standard cells %.1f mW (clock network %.1f mW), RAMs %.1f mW" \
     [expr {$total_power * 1e3}] [expr {$cell_power * 1e3}] [expr {$clock_power * 1e3}] [expr {$ram_power * 1e3}]]
 lappend lines "cells        report_power at TT, 0.70 V, 25 C on the final database with its extracted parasitics"
-lappend lines [format "activity     read_vcd of %s at fcl_tb/dut, %d of %d pins annotated (%.1f%%)," \
+lappend lines [format "activity     read_vcd of %s at fcl_tb/dut (that scope alone, scripts/vcd_scope.awk), %d of %d pins annotated (%.1f%%)," \
     $activity $annotated [expr {$annotated + $unannotated}] $annotated_share]
 lappend lines "             from the $activity_test test of tb/fcl_tb.sv on $activity_netlist in Verilator:"
 lappend lines "             cycles $first_cycle to $last_cycle of the run, $cycles cycles from $delay cycles after the first"
