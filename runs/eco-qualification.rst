@@ -152,7 +152,7 @@ from the global route again: 4.27 fF at FF against 3.15 fF extracted, which
 moved the endpoint to +3.0 ps in the resizer's timing. A changed net that
 is estimated heavier than the router makes it hides a hold miss from a
 repair without margin. A hold margin of 4 ps in the routed repair
-(``routed_margins`` in ``flow/fcl/eco.tcl``, zero now) would have covered
+(``routed_margins`` in ``flow/fcl/eco.tcl``, zero then) would have covered
 this one. The stage's own check caught it, as intended.
 
 Failure on a miss left
@@ -205,19 +205,118 @@ with the rule taken off. Commit dfdefd0 takes the
 rule off every net whose wires the ECO keeps while the router runs and puts
 it back after, and the stage now also fails on any marker left.
 
+Second run: hold margin and non-default rule
+--------------------------------------------
+
+The stage was run again on the same copy of the trial's routed database,
+with the hold uncertainty again raised to 17.3 ps, and with the two fixes
+above: the hold repair keeps 4 ps once a hold miss is found (commit
+1938b97), and the clock nets' non-default rule is taken off the kept nets
+while the router runs (commit dfdefd0). The script was that of commit
+7d32705, which is the same in ``flow/fcl/route_eco.tcl`` and
+``flow/fcl/eco.tcl``. It ran on 14 threads from 07:24 to 07:48 UTC with the
+machine otherwise idle until 07:30, when the remaining steps of an earlier
+``make signoff`` shared it.
+
+Repair
+~~~~~~
+
+::
+
+  routed misses: {setup slow} 0 {setup fast} 0 {hold slow} 0 {hold fast} 53 ...
+  slower swaps for hold: 8 cells: _40276_ _58599_ _58149_ _58029_ _42507_ _58175_ _57598_ _40136_
+  routed misses after 8 swaps: ... {hold fast} 46 ...
+  [INFO RSZ-0046] Found 757 endpoints with hold violations.
+      final |       0 |      10 |            0 |    +0.5% |   4.002 |   0.000 | u_voter.stage13_mask[16]_reg/D
+  route ECO: 1498 nets rerouted, 750 cells added, 0 resized, 0 removed
+  route ECO: non-default rule taken off 1452 nets whose wires are kept
+
+The swaps were the same eight. The margin counts every endpoint under 4 ps
+on the estimate, and the raised uncertainty had moved the whole hold
+distribution down by 9.3 ps, so the resizer took 757 endpoints to +4.0 ps
+with 750 buffers (0.5% of the cell area) and 1,498 nets lost their wires,
+against 45 buffers and 90 nets without the margin. On a block whose worst
+hold endpoint at FF is +5.0 ps, as on the trial's route and the release
+run, no endpoint is under 4 ps and the margin adds nothing until a real
+miss is found.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+=====  ===========  =========  =============
+Pass   Threads      Minutes    Markers after
+=====  ===========  =========  =============
+0      14           4.4        1,059
+1      14           4.0        51
+2      14           stopped    DRT-1231
+=====  ===========  =========  =============
+
+With the rule off the kept nets, the first pass took 4.4 minutes (50 min of
+CPU time) where the first run's took 75 minutes on 4 threads (4 h 58 min
+of CPU time), and no marker lay on M1: the first pass's markers were those
+of the 1,498 new connections (shorts and end-of-line rules on M2 and M3),
+and the second pass brought them to 51. The router held up to 24.6 GB.
+
+Pass 2 stopped again on DRT-1231, at the scan-enable pin of a flop that the
+ECO did not touch, the same pin as in the first run:
+
+::
+
+  [ERROR DRT-1231] Pin g_engine\[0\].u_engine.stage4_bins\[9\]_reg/SE does not have access point
+  route ECO: DRT-1231 on 1 nets, their wires removed: net5079
+
+The stage removed that net's wires and routed again, as designed. The
+second route went the same way (1,140 and 109 markers after passes 0 and 1)
+and stopped in pass 2 on the scan-enable pin of another untouched flop,
+``g_lane[1].u_lane.g_boundary[22].boundary_word[3]_reg/SE``. A second
+DRT-1231 is not caught, so ``openroad`` exited with status 1 after 24 min
+15 s, with no ``5_3_eco.odb``: the stage failed and said so.
+
+Neither flop had a new cell beside it (the nearest cells in their rows were
+those of the routed database, 0.108 um away). In the router's source the
+error is raised when none of a pin's access points lies in the routing
+window of a worker that holds the pin's net; pass 2 uses windows offset
+from those of passes 0 and 1. Why an untouched pin falls into that case
+only in the ECO route was not found.
+
+Route in calls of two passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since DRT-1231 came only at the start of pass 2, a copy of the script was
+tried that routes in calls of passes 0 and 1 (``-droute_end_iter 1``), each
+call on the last one's result, up to four calls or no marker. It ran on the
+same copy with 8 threads from 09:12 UTC, beside the last steps of the
+release run:
+
+=====  ==============  ================  ===========
+Call   Pass 0 markers  Pass 1 markers    End (s)
+=====  ==============  ================  ===========
+1      1,059           51                672
+2      102             102               1,496
+=====  ==============  ================  ===========
+
+A new call starts again with the first pass's rules and did not repair the
+51 markers that the first left: it doubled them, and its second pass left
+them as they were (shorts and end-of-line rules on M2 and M3). The run was
+stopped after the second call. The script was not changed.
+
 Not checked
 -----------
 
-- The routed ECO has not yet passed on a block that needs buffers. The
-  run failed on the hold endpoint above, and its route was not clean.
-- The router did not converge on the ECO: 3,416 markers after the first
-  pass and 3,338 after the second, on a block that had routed clean. The
-  cause read from the marker report is above; the fix has not been run in
-  this record. Pass 2 was not completed, so it is not known whether
-  DRT-1231 stops the router at the end of a pass, and the stage's second
-  route for DRT-1231 nets has not run on this block.
-- The fix for the endpoint, a hold margin of 4 ps in the routed repair once
-  a miss is found (commit 1938b97), was not tried in this record, because a
-  second ECO route did not fit in the working session.
+- The routed ECO has not yet passed on a block that needs buffers. In the
+  first run it left a hold endpoint and 3,416 markers; in the second the
+  router stopped twice on DRT-1231 in pass 2, and the stage failed with no
+  database. The repair (swaps, margin, resizer on global-route estimates)
+  and the first two router passes did what was asked; the route's third
+  pass did not.
+- The cause of DRT-1231 on untouched scan-enable pins in pass 2 was not
+  found, and no way round it was run to completion. Removing every wire and
+  routing the whole block again from its guides was not tried: on this
+  block that is a full detailed route (72 to 95 minutes on 14 threads).
+- The non-default-rule fix was judged by the first two passes only (no M1
+  marker, 51 markers after pass 1); no ECO route has yet ended clean.
+- The 4 ps hold margin was judged on the resizer's estimate only (+4.0 ps
+  after repair); no extraction followed, since no route was completed.
 - Sign-off was not run on any database of these runs.
-- The router needed about 21 GB beside the other runs of the machine.
+- The router needed 21 to 25 GB; it must not share the machine with a
+  release route.
