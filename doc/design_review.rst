@@ -164,8 +164,8 @@ Release 1.1 review
 ------------------
 
 The plan for spare cells and for the routed ECO on routed parasitics was
-reviewed before the work began. Each finding is fixed in the flow, and the
-last column names the run or check that covers it.
+reviewed before the work began. The last column names the run or check
+that covers each finding; S7 and S11 are still open, as it says.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ last column names the run or check that covers it.
        stitch and the chain checks skip ``spare_`` instances, and the spares
        use only masters that the design already has (SDFHx1 LVT among them),
        so the activity build has a model for each.
-     - trial run (``runs/spares-trial.rst``): sign-off ``constrained`` and ``clocks`` pass on its final database, and the activity build takes every spare master; the project's IR view on spares ran first in the release 1.1 run (``runs/release-1.1.rst``)
+     - trial run (``runs/spares-trial.rst``): sign-off ``constrained`` and ``clocks`` pass on its final database, and the activity build takes every spare master; release 1.1 run (``runs/release-1.1.rst``): ``constrained``, ``clocks`` and ``ir`` pass, and the project's IR view reads 192,779 of 192,779 pins annotated with the spares in place
    * - S6
      - Allow or except lists for spares either match nothing and fail, or
        hide a moved or resized spare from a later ``[frozen]`` check.
@@ -193,7 +193,7 @@ last column names the run or check that covers it.
      - No list entry is added for the spares. ``make check-layout`` holds
        each spare to the place, master, status and connections that the
        spare stage wrote.
-     - no entry in ``signoff/fcl.toml`` names a spare; the trial's sign-off run passed (29 checks); ``make check-layout`` spare section, refused on a damaged copy (``make check-layout-bad``)
+     - no entry in ``signoff/fcl.toml`` names a spare; the trial's sign-off run passed (29 checks), and release 1.1 passed ``--release`` with 29 checks (``runs/release-1.1.rst``); ``make check-layout`` spare section, refused on a damaged copy (``make check-layout-bad``)
    * - S7
      - Wire-load and global-route estimates are not the sign-off parasitics.
        At the first full pass FF hold moved by up to 6.6 ps between estimate
@@ -204,7 +204,9 @@ last column names the run or check that covers it.
        route and fails if a miss that it was asked to repair remains.
      - qualification of the routed ECO (``runs/eco-qualification.rst``):
        the check after extraction failed the stage on one hold endpoint left
-       at -0.7 ps, so the finding is not yet closed
+       at -0.7 ps, which a 4 ps hold margin once a miss is found now
+       covers on the estimate; the second run stopped in the router
+       (DRT-1231) before any extraction, so the finding is not yet closed
    * - S8
      - Spares added before the outline is sized grow the die past the goal,
        and tie cells that the clock stage rewrites double the spares'
@@ -213,10 +215,35 @@ last column names the run or check that covers it.
      - The spare stage runs on the fixed outline and grid, every spare and
        its own RVT tie is dont_touch (the tie repair works on the LVT ties),
        and the grid is thinned in the dense zones.
-     - trial run: die 18,653.2 um2, 994 spares and 71 RVT ties after the clock stage, no global-route overflow, 5 clusters in squares over 80% (``runs/spares-trial.rst``)
+     - trial run: die 18,653.2 um2, 994 spares and 71 RVT ties after the clock stage, no global-route overflow, 5 clusters in squares over 80% (``runs/spares-trial.rst``); release 1.1 run: die 18,653.2 um2, ``make check-layout`` counts 994 spares as placed, fixed and dont_touch, no global-route overflow (``runs/release-1.1.rst``)
    * - S9
      - No bench run stopped or slowed ``clk`` while the ring read a
        register, so the BUSY answer at byte 11 was never exercised.
      - minor
      - A bench run stops and slows the core clock around ring reads.
      - ``read_deadline`` (``runs/ring-read-deadline.rst``)
+   * - S10
+     - The workload dump holds the testbench's variables beside the
+       block's. OpenSTA's VCD reader takes the code of a real value change
+       that begins with ``#`` for a time stamp and stops (``stoll``), so the
+       IR view stopped once a testbench change moved a real to such a code.
+     - serious
+     - The IR view reads only the block's scope of the dump
+       (``scripts/vcd_scope.awk``), which fails on a scope that the dump
+       lacks and on a value change of an undeclared code.
+     - ``make vcd-scope-check`` in ``make ci`` (a small dump with such a
+       real, and a missing scope that must be refused); the IR view of the
+       release 1.1 run (``runs/release-1.1-run.rst``, ``runs/release-1.1.rst``)
+   * - S11
+     - A routed ECO's route reads the kept clock wires back against the
+       tree's non-default rule and flags them at the pins next to the rails
+       (3,416 markers that the router could not clear), and the router's
+       third pass stops with DRT-1231 on scan-enable pins that the ECO did
+       not touch.
+     - serious
+     - The rule is taken off the kept nets while the router runs and put
+       back after; the stage fails on any marker left and on a second
+       DRT-1231. The DRT-1231 stop has no fix yet.
+     - second qualification run (``runs/eco-qualification.rst``): no M1
+       marker, 51 markers after pass 1 in 8.4 minutes; pass 2 stopped on
+       DRT-1231, so the finding is open

@@ -313,8 +313,10 @@ TIELOx1_ASAP7_75t_R      1      the cluster's own tie
   ends (30% to 40%), where the first padded route had its densest squares,
   only every other grid point takes a cluster.
 
-The trial run with spares (run record ``runs/spares-trial.rst``) gives these
-figures:
+The release 1.1 run (run record ``runs/release-1.1.rst``) placed the same
+clusters as the trial run with spares (run record ``runs/spares-trial.rst``),
+and these figures hold for both; the clock load and leakage were measured on
+the trial's final database (``scripts/spare_power.tcl``):
 
 - 71 clusters, 994 cells, 142 of them flops, 128.4 um2, which is 1.4% of
   the routed cell area and 0.73% of the core. The routed utilization rises
@@ -331,8 +333,9 @@ RTL freeze
 The RTL is frozen at commit b4845f1, its last change, since the first full
 pass to GDS (run record ``runs/first-signoff.rst``) called for no RTL change.
 The outline is fixed with it: a die of 152.172 x 122.580 um (18,653 um2) and
-a core of 147.85 x 118.26 um, at 49.9% utilization at the start and 64.6%
-in the routed block of the release run. After the freeze an RTL change needs a
+a core of 147.85 x 118.26 um, at 49.9% utilization at the start, 64.6%
+in the routed block of release 1.0 and 65.5% with the spare cells in
+release 1.1. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
 Routing and power

@@ -37,6 +37,9 @@ together.
    "release 1.0, 0bf8792", "make signoff and signoff --release, SIGNOFF PASS", "+25.9 (sign-off)", "0", "+2.5 (sign-off)", "", "0 router, deck and LVS clean", "11,181", "release-1.0.rst"
    "MBIST read counts, e71de43", "bench, mutants, coverage and gatesim on the release netlists", "", "", "", "", "", "", "mbist-read-counts.rst"
    "ring read deadline, read_deadline run", "bench, coverage and mutants on the RTL, own gate run on the synthesized netlist", "", "", "", "", "", "", "ring-read-deadline.rst"
-   "spare cells trial, e375686", "spares to global route, route, final and sign-off run (SIGNOFF PASS); view budgets and RAM clock skew failed", "+26.2 (sign-off)", "0", "+5.0 (sign-off)", "0", "0 router, deck and LVS clean", "9,110", "spares-trial.rst"
-   "release 1.1 run, cf9a3a0", "make signoff from an empty build, killed in detailed route pass 1 (out of memory)", "+3.1 (GRT, flow SDC)", "0", "+9.6 (GRT, FF)", "0", "", "9,111", "release-1.1-run.rst"
-   "ECO qualification, hold uncertainty raised to 17.3 ps in a copy", "routed ECO on the spare-cell trial route: 8 swaps, 45 hold buffers, 90 nets, one route pass (75 min, 4 threads); FAIL, 1 hold endpoint left", "+24.5", "0", "-0.7 (FF)", "", "3,416 router markers after pass 0", "9,114", "eco-qualification.rst"
+   "spare cells trial, e375686", "spares to global route, route, final and sign-off run (SIGNOFF PASS); view budgets and RAM clock skew failed", "+26.2 (sign-off)", "0", "+5.0 (sign-off)", "0", "0 router, deck and LVS clean", "11,332", "spares-trial.rst"
+   "release 1.1 run, cf9a3a0", "make signoff from an empty build, killed in detailed route pass 1 (out of memory)", "+3.1 (GRT, flow SDC)", "0", "+9.6 (GRT, FF)", "0", "", "11,333", "release-1.1-run.rst"
+   "ECO qualification, hold uncertainty raised to 17.3 ps in a copy", "routed ECO on the spare-cell trial route: 8 swaps, 45 hold buffers, 90 nets, one route pass (75 min, 4 threads); FAIL, 1 hold endpoint left", "+24.5", "0", "-0.7 (FF)", "", "3,416 router markers after pass 0", "11,336", "eco-qualification.rst"
+   "release 1.1 run, dfdefd0", "make signoff from an empty build, stopped at the IR view (OpenSTA's VCD reader on a testbench real)", "+31.1 (final, SS)", "0", "+5.0 (final, FF)", "0", "0 router markers", "11,333", "release-1.1-run.rst"
+   "ECO qualification, second run, 4 ps hold margin and rule off the kept nets", "routed ECO on the trial route with hold uncertainty 17.3 ps: 8 swaps, 750 hold buffers, 1,498 nets; passes 0 and 1 in 4.4 and 4.0 min on 14 threads; FAIL, DRT-1231 in pass 2", "", "", "+4.0 (FF, estimate)", "", "51 router markers after pass 1", "", "eco-qualification.rst"
+   "release 1.1, 7d32705", "make signoff and signoff --release, SIGNOFF PASS", "+29.2 (sign-off)", "0", "+5.0 (sign-off)", "0", "0 router, deck and LVS clean", "11,333", "release-1.1.rst"

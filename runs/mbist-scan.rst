@@ -130,8 +130,27 @@ The control run failed as it must, on the fail bit of tree RAM 2:
   ERROR at 1698.734 ns: STATUS 0000000d after MBIST, status 01
   ERROR at 1788.734 ns: read of 0003 returned 00000400, expected 00000000
 
-The 29 runs took 54 s on one thread. No release netlist with spares exists
-yet, so the runs have not been made on one.
+The 29 runs took 54 s on one thread.
+
+Stuck bit in each RAM, release 1.1 netlist
+------------------------------------------
+
+The same script on the gatesim build of the release 1.1 run's sign-off step
+(commit 7d32705, ``runs/release-1.1.rst``), copied out of the build before
+the release run emptied it, from 09:42 to 09:43 UTC:
+
+::
+
+  scripts/mbist_stuck_runs.sh <copy of build/signoff/fcl/gatesim/final/obj>/bench <log folder>
+  MBIST STUCK PASS: 29 runs passed, the control run failed
+
+The clean run read ``MBIST done between 552 and 648 cycles after its start``
+and ``BENCH PASS``. The control run failed as it must:
+
+::
+
+  ERROR at 1698.734 ns: STATUS 0000000d after MBIST, status 01
+  ERROR at 1788.734 ns: read of 0003 returned 00000400, expected 00000000
 
 Scan shift
 ----------

@@ -1,10 +1,11 @@
-Release 1.1 run: stopped in detailed route
-==========================================
+Release 1.1 run: the starts that did not finish
+===============================================
 
-The release run of the block with spare cells was started twice from an
-empty build folder (a fresh clone, ``build`` linked to an empty folder,
-``scripts/timed_make.sh -j2 signoff``), and neither reached the sign-off
-step. Release 1.0 therefore stays the signed-off release.
+The release run of the block with spare cells was started four times from
+an empty build folder (a fresh clone, ``build`` linked to an empty folder,
+``scripts/timed_make.sh -j2 signoff``) before the run of commit 7d32705
+passed (``runs/release-1.1.rst``). None of the four reached the sign-off
+step.
 
 First start
 -----------
@@ -61,6 +62,42 @@ qualification with its own detailed route, a CI rehearsal and a sign-off
 run on the trial database. A release run must have the machine to itself
 during detailed routing, which needs about 23 GB on this block.
 
-Nothing after the route was run, so release 1.1 still needs ``make
-signoff`` from an empty build at one commit and ``signoff run
-signoff/fcl.toml --release``.
+Nothing after the route was run.
+
+Third start
+-----------
+
+Commit 1938b97 (the routed ECO's 4 ps hold margin), started 05:28:49 UTC and
+stopped by hand at 05:30, in the spare stage, so that the routed-ECO fix of
+commit dfdefd0 went into the release commit.
+
+Fourth start
+------------
+
+Commit dfdefd0, started 05:30:21 UTC, alone on the machine. It ran to the
+views with the same figures as the release run (global route +3.1 and
++9.6 ps, detailed route converged in 5 passes on 14 threads, 14,171, 1,479,
+592, 3 and 0 markers, final +31.1 ps at SS and +5.0 ps at FF) and stopped at
+07:15:50 in the project's IR view:
+
+::
+
+  [WARNING STA-0809] build/fcl/activity/workload.vcd line 163, Unknown variable type event.
+  Error: ir_report.tcl, 49 ir_report: read_vcd build/fcl/activity/workload.vcd: stoll
+
+The workload dump holds the testbench's variables beside the block's. One
+of them, the realtime ``high`` of the testbench's main block, had the
+identifier code ``#%)``, and its value changes read ``r0.47 #%)``: OpenSTA's
+reader took the code for a time stamp. A copy of the dump without that one
+variable read clean (192,779 of 192,779 pins annotated), and copies without
+the two new reals of the bench run ``read_deadline`` still stopped. The
+variables moved to new codes when that bench run added variables to the
+testbench, so the IR view, which had last run on release 1.0, had not met
+it. Commit 7d32705 has the IR view read only the block's scope of the dump
+(``scripts/vcd_scope.awk``, checked by ``make vcd-scope-check``).
+
+The rest of that build was then run with ``make signoff`` at commit 7d32705
+as a trial of the steps after the IR view (the IR view, the sign-off run
+and the project's own checks): every step passed, SIGNOFF PASS with 28
+passed. That build is not the release; the release run started again from
+an empty build.
