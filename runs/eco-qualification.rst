@@ -300,6 +300,29 @@ A new call starts again with the first pass's rules and did not repair the
 them as they were (shorts and end-of-line rules on M2 and M3). The run was
 stopped after the second call. The script was not changed.
 
+Whole route from the guides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the script in which every signal net lost its wires after the
+repair and kept its guides (so the non-default rule stayed on, as in
+``5_2_route``) ran on the same copy with 14 threads from 09:59 to 11:09 UTC,
+after the release run and beside a CI rehearsal for its first minutes:
+
+::
+
+  hold fast                    53           46        0
+  resizer                0 cells resized, 750 added, 0 removed
+  nets rerouted          53910, of them 0 for DRT-1231
+  detailed route         3935 s on 14 threads over the whole block, 0 markers left
+  result                 pass, no miss on the new extraction
+
+The router's passes left 14,768, 1,429, 731, 6, 4, 4 and 0 markers, with no
+DRT-1231. On the new extraction: setup +23.9 ps at SS, hold +2.0 ps at FF
+(+15.0 ps at SS), no miss. The stage's own checks passed, so a buffered
+repair on this block routes clean when the whole block is routed again from
+its guides, at the cost of a full detailed route (66 minutes). The flow's
+script was not changed to do this, and sign-off was not run on the result.
+
 Not checked
 -----------
 
@@ -310,9 +333,8 @@ Not checked
   and the first two router passes did what was asked; the route's third
   pass did not.
 - The cause of DRT-1231 on untouched scan-enable pins in pass 2 was not
-  found, and no way round it was run to completion. Removing every wire and
-  routing the whole block again from its guides was not tried: on this
-  block that is a full detailed route (72 to 95 minutes on 14 threads).
+  found. Removing every wire and routing the whole block again from its
+  guides passed (above), but the stage does not yet do that.
 - The non-default-rule fix was judged by the first two passes only (no M1
   marker, 51 markers after pass 1); no ECO route has yet ended clean.
 - The 4 ps hold margin was judged on the resizer's estimate only (+4.0 ps

@@ -78,8 +78,10 @@ What stays open or estimated:
   miss is found; but the router stopped in pass 2 with DRT-1231 on
   untouched scan-enable pins, and the stage failed, as it must, with no
   database. In release 1.1 the stage found no miss and routed nothing. A
-  routed miss found later would, as things stand, need another way to
-  route (a full route from the guides was not tried).
+  routed miss found later would, as things stand, need the whole block
+  routed again from its guides: a trial copy of the stage that did so
+  routed 750 hold buffers clean in 66 minutes and passed its own checks
+  (hold +2.0 ps at FF), but the stage does not do it yet.
 - The deck DRC is drawn by `signoff` in 42 of the die's 208 windows, as its
   configuration chooses, so the other windows are not checked.
 - The spares were placed by the 1.0 record's dense zones; 5 clusters sit in
