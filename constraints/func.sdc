@@ -122,6 +122,16 @@ set_max_delay 941 -ignore_clock_latency -from $core_response -to [get_clocks rin
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from $core_response -to [get_clocks ring_clk]
 
+# The core's port gate into the ring node's copy of the core reset. It is
+# the AND of the core reset synchronizer's last stages, which falls with rst_n
+# and rises on a clk edge once the core has left its reset. It reaches only the
+# asynchronous clears of a reset synchronizer on ring_clk, which takes its
+# rise through two flops, so one core cycle bounds it.
+set core_reset_state [get_cells u_reset_sync.sync_stage*_reg]
+set_max_delay 941 -ignore_clock_latency -from $core_reset_state -to [get_clocks ring_clk]
+# Asynchronous clocks have no hold relation.
+set_false_path -hold -from $core_reset_state -to [get_clocks ring_clk]
+
 set ring_request [get_cells {u_ring_node.request_reg u_ring_node.request_write_reg u_ring_node.request_address*_reg u_ring_node.request_data*_reg}]
 # Request and its held write flag, address and data into the core
 set_max_delay 941 -ignore_clock_latency -from $ring_request -to [get_clocks clk]

@@ -90,7 +90,7 @@ module fcl #(
   fcl_ring_node u_ring_node (
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_rst_n),
-    .rst_n             (rst_n),
+    .core_port_enable  (port_enable),
     .ring_in_data      (ring_in_data),
     .ring_in_frame     (ring_in_frame),
     .ring_out_data     (ring_out_data),

@@ -328,11 +328,10 @@ module fcl_csr #(
     response_data <= ram_capture ? ram_read_word : register_read_data;
   end
 
+  // Like response_data, the rejected flag has no reset, so a core reset that
+  // begins while the ring node takes the response cannot change it.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      response_rejected <= 1'b0;
-    end
-    else if (respond) begin
+    if (respond) begin
       response_rejected <= do_read & (select_unreadable | (select_ram & !ram_allowed));
     end
   end

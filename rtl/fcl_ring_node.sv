@@ -2,7 +2,7 @@
 module fcl_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
-  input  logic        rst_n,
+  input  logic        core_port_enable,
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_frame,
   output logic [7:0]  ring_out_data,
@@ -83,11 +83,13 @@ module fcl_ring_node (
     .reset_n     (reset_n)
   );
 
-  // Only the synchronous output is used, because this copy of the core
-  // reset is a status, not a reset of this domain.
+  // The core's port gate falls with rst_n and rises only once the core has
+  // left its reset on clk edges, so core_ready stays low while clk is stopped
+  // or slow after rst_n. Only the synchronous output is used, because this
+  // copy is a status, not a reset of this domain.
   fcl_reset_sync u_core_reset_sync (
     .clk         (ring_clk),
-    .reset_in_n  (rst_n),
+    .reset_in_n  (core_port_enable),
     .port_enable (),
     .reset_n     (core_ready)
   );

@@ -75,14 +75,14 @@ reason = "core-to-ring acknowledge level, two flops of fcl_sync on ring_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.response_data*", "u_csr.response_rejected_reg"]
-reason = "held by the core from before acknowledge rises until request falls; the ring node takes them only behind its synchronized acknowledge"
+reason = "held by the core from before acknowledge rises until request falls, and kept through a core reset since they have no reset; the ring node takes them only behind its synchronized acknowledge"
 
 # RESETS
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous core reset; fcl_reset_sync on clk, and a second one on ring_clk whose synchronous output tells the ring node that the core is in reset"
+reason = "asynchronous core reset; fcl_reset_sync on clk, whose port gate clears a second fcl_reset_sync on ring_clk, so the ring node sees the core in reset from rst_n falling until the core has left its reset on clk edges"
 
 [[crossing]]
 scheme = "reset"
