@@ -86,15 +86,21 @@ reason = "asynchronous core reset; fcl_reset_sync on clk, whose port gate clears
 
 [[crossing]]
 scheme = "reset"
+from = ["u_reset_sync.sync_stage[1]_reg", "u_reset_sync.sync_stage_hold[1]_reg"]
+modes = ["func"]
+reason = "the core's port gate, the AND of its reset synchronizer's last stages, clears fcl_reset_sync on ring_clk, whose synchronous output tells the ring node that the core is in reset"
+
+[[crossing]]
+scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous ring reset; fcl_reset_sync on ring_clk"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n", "ring_rst_n", "u_reset_sync.sync_stage[1]_reg", "u_reset_sync.sync_stage_hold[1]_reg"]
 modes = ["shift"]
-reason = "the tester holds both resets inactive while it shifts; the synchronizer flops are off the chains"
+reason = "the tester holds both resets inactive while it shifts, so the core's port gate stays high; the synchronizer flops are off the chains"
 
 # STRUCTURE
 [[allow]]
