@@ -29,7 +29,7 @@
             "plusargs": ["+test=workload", "+test=backpressure", "+test=rewrite",
                          "+test=core_reset", "+test=ring_reset", "+test=ring", "+test=mbist",
                          "+test=mbist_stuck +ram_stuck=[2].u:33", "+test=voter", "+test=parity",
-                         "+test=read_deadline"]},
+                         "+test=read_deadline", "+test=reset_handshake"]},
   "spec": "doc/specification.rst",
   "model": "model/fcl_model.py",
   "macros": ["fakeregfile_32x46", "fakeregfile_64x64"],

@@ -1744,6 +1744,233 @@ module fcl_tb;
     back_to_back_reads_expect(32'h4, "the slowed clock");
   endtask
 
+  // CORE RESET WITH A STOPPED OR SLOW CORE CLOCK
+
+  // The core takes a reset on clk edges, so while clk is stopped or slow after
+  // rst_n the core is still in reset. An access then gets CORE_RESET and is
+  // not done later.
+  localparam int CORE_START_CYCLES = 60;   // ring cycles from the clk restart to the first checked access
+  localparam logic [31:0] HELD_WRITE = 32'h6;
+  localparam logic [31:0] THRESHOLD_BEFORE = 32'h2;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h3;
+  localparam logic [15:0] UNMAPPED = 16'h0fff;
+
+  function automatic string held_access_problem(input bit write, input logic [7:0] status, input logic [31:0] data);
+    string kind;
+    if (status == STATUS_CORE_RESET && data == 32'h0)
+      return "";
+    kind = write ? "write" : "read";
+    return $sformatf("%s of THRESHOLD status %h data %h, expected CORE_RESET and zero", kind, status, data);
+  endfunction
+
+  // A ring reset drops a request that the core will never serve, so the
+  // cases after a failed one still run.
+  task automatic clear_stuck_ring();
+    @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b1;
+    @(ring_reset_ended);
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // One error per case, so that every case shows when several fail.
+  task automatic check_served(input string setting, input string problem);
+    logic [7:0] status;
+    logic [31:0] data;
+    int tag;
+    bit stuck;
+    string later;
+    later = "";
+    ring_access(1'b0, ID, 32'h0, status, data, tag);
+    stuck = status != STATUS_OK || data != 32'(engines);
+    if (stuck)
+      later = $sformatf("later read of ID status %h data %h, expected OK and %0d", status, data, engines);
+    else begin
+      ring_access(1'b0, THRESHOLD, 32'h0, status, data, tag);
+      if (status != STATUS_OK || data != THRESHOLD_RESET)
+        later = $sformatf("later read of THRESHOLD status %h data %h, expected OK and %h", status, data,
+                          THRESHOLD_RESET);
+    end
+    if (problem != "" && later != "")
+      fail({setting, ": ", problem, ", then ", later});
+    else if (problem != "" || later != "")
+      fail({setting, ": ", problem, later});
+    if (stuck)
+      clear_stuck_ring();
+  endtask
+
+  // With `acknowledged` the clock stops inside a read once the core has
+  // raised acknowledge, about 4 ns after byte 3, and before request falls at
+  // 15 ns, so acknowledge stays high until the restart.
+  task automatic stopped_clock_round(input bit ring_reset, input bit acknowledged, input bit write,
+                                     input int low_cycles, input string setting);
+    logic [7:0] status;
+    logic [31:0] data;
+    int tag;
+
+    reg_write(THRESHOLD, THRESHOLD_BEFORE);
+    reg_expect(THRESHOLD, THRESHOLD_BEFORE);
+
+    // Clock stop
+    if (acknowledged) begin
+      ring_frame(8'h00, OP_READ, ID, 32'h0, 16, tag);
+      wait (sampled_tag == tag && sampled_position == 3);
+      #(2.0 * RING_PERIOD);
+      stop_core_clock();
+      ring_wait(tag, status, data);
+      if (status != STATUS_OK || data != 32'(engines))
+        fail($sformatf("%s: read of ID with clk stopped after its acknowledge: status %h data %h",
+                       setting, status, data));
+    end else begin
+      repeat (4) @(posedge ring_clk);
+      stop_core_clock();
+    end
+
+    // Resets and one access
+    @(posedge ring_clk);
+    #1.7;
+    rst_n = 1'b0;
+    if (ring_reset)
+      ring_rst_n = 1'b0;
+    repeat (low_cycles) @(posedge ring_clk);
+    #1.7;
+    rst_n = 1'b1;
+    core_rise_time = $realtime;
+    if (ring_reset) begin
+      #1.9;
+      ring_rst_n = 1'b1;
+      @(ring_reset_ended);
+    end
+    repeat (8) @(posedge ring_clk);
+    ring_access(write, THRESHOLD, HELD_WRITE, status, data, tag);
+
+    // Restart at full speed
+    core_clock_stopped = 1'b0;
+    repeat (CORE_START_CYCLES) @(posedge ring_clk);
+    check_served(setting, held_access_problem(write, status, data));
+  endtask
+
+  // The write frame starts while rst_n is low, so its byte 7 arrives six
+  // ring edges after the edge before the rise.
+  task automatic slow_clock_round(input realtime period, input int low_cycles);
+    logic [7:0] status;
+    logic [31:0] data;
+    int tag;
+    string setting;
+    setting = $sformatf("core reset with clk at %0.0f ns", period);
+
+    reg_write(THRESHOLD, THRESHOLD_BEFORE);
+    reg_expect(THRESHOLD, THRESHOLD_BEFORE);
+    set_core_period(period);
+
+    @(posedge ring_clk);
+    #1.3;
+    rst_n = 1'b0;
+    repeat (low_cycles - 2) @(posedge ring_clk);
+    ring_frame(8'h00, OP_WRITE, THRESHOLD, HELD_WRITE, 16, tag);
+    repeat (2) @(posedge ring_clk);
+    #1.3;
+    rst_n = 1'b1;
+    core_rise_time = $realtime;
+    ring_wait(tag, status, data);
+
+    set_core_period(clk_period);
+    repeat (CORE_START_CYCLES) @(posedge ring_clk);
+    check_served(setting, held_access_problem(1'b1, status, data));
+  endtask
+
+  task automatic test_reset_handshake();
+    logic [7:0] status;
+    logic [31:0] data;
+    logic [15:0] address;
+    realtime offset;
+    realtime width;
+    int tag;
+    int rejected;
+    int cut;
+    int answered_ok;
+    int wrong;
+    string first_wrong;
+
+    // Power-up with clk idle, both resets released while only ring_clk runs
+    watchdog_limit = 100000.0;
+    $readmemh("tests/cases/main/meta.hex", main_meta);
+    engines = int'(main_meta[0]);
+    #0.5;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    checks_on = 1'b1;
+    #1.7;
+    rst_n = 1'b1;
+    core_rise_time = $realtime;
+    #1.9;
+    ring_rst_n = 1'b1;
+    @(ring_reset_ended);
+    repeat (8) @(posedge ring_clk);
+    ring_access(1'b1, THRESHOLD, HELD_WRITE, status, data, tag);
+    core_clock_stopped = 1'b0;
+    repeat (CORE_START_CYCLES) @(posedge ring_clk);
+    check_served("clk idle from power-up", held_access_problem(1'b1, status, data));
+
+    // Stopped clock, core reset alone and both resets
+    stopped_clock_round(1'b0, 1'b0, 1'b1, 3, "core reset with clk stopped, write");
+    stopped_clock_round(1'b0, 1'b0, 1'b0, 4, "core reset with clk stopped, read");
+    stopped_clock_round(1'b1, 1'b0, 1'b0, 4, "both resets with clk stopped, read");
+    stopped_clock_round(1'b1, 1'b1, 1'b1, 4, "both resets with clk stopped at acknowledge, write");
+
+    // Slow clock
+    slow_clock_round(47.0, 2);
+    slow_clock_round(100.0, 3);
+
+    // Rejected reads cut by a short core reset, 2.0 to 13.0 ns after byte 3
+    rejected = 0;
+    cut = 0;
+    answered_ok = 0;
+    wrong = 0;
+    first_wrong = "";
+    for (int round = 0; round < 2; round++)
+      for (int step = 0; step <= 110; step++) begin
+        offset = 2.0 + 0.1 * step;
+        width = (1 + step % 4) * clk_period;
+        address = UNMAPPED;
+        if (round == 1) begin
+          enable_ingress();
+          address = TREE_WORD_BASE + 16'd128;    // TREE_WORD_LO of engine 1, refused while ingress is enabled
+        end
+        ring_frame(8'h00, OP_READ, address, 32'h0, 16, tag);
+        wait (sampled_tag == tag && sampled_position == 3);
+        #(offset);
+        rst_n = 1'b0;
+        #(width);
+        rst_n = 1'b1;
+        core_rise_time = $realtime;
+        ring_wait(tag, status, data);
+        if (status == STATUS_REJECTED && data == 32'h0)
+          rejected = rejected + 1;
+        else if (status == STATUS_CORE_RESET && data == 32'h0)
+          cut = cut + 1;
+        else begin
+          if (status == STATUS_OK)
+            answered_ok = answered_ok + 1;
+          wrong = wrong + 1;
+          if (first_wrong == "")
+            first_wrong = $sformatf("read of %h with rst_n low from %0.1f ns for %0.3f ns: status %h data %h",
+                                    address, offset, width, status, data);
+        end
+        repeat (8) @(posedge ring_clk);
+      end
+    $display("rejected reads cut by a core reset: %0d REJECTED, %0d CORE_RESET, %0d OK, %0d other",
+             rejected, cut, answered_ok, wrong - answered_ok);
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d rejected reads cut by a core reset got neither REJECTED nor CORE_RESET %s, first %s",
+                     wrong, rejected + cut + wrong, "with zero data", first_wrong));
+    back_to_back_reads_expect(THRESHOLD_RESET, "the rejected reads");
+  endtask
+
   // MBIST
 
   // Some sequencer faults cannot show at the ports. A BIST read enable that
@@ -2035,12 +2262,14 @@ module fcl_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     core_period = clk_period;
+    // This run keeps clk low from power-up until the test starts it.
+    core_clock_stopped = test_name == "reset_handshake";
     fork
       forever begin
+        wait (!core_clock_stopped);
         high = $floor(core_period * 500.0) / 1000.0;
         #(core_period - high) clk = 1'b1;
         #(high) clk = 1'b0;
-        wait (!core_clock_stopped);
       end
       begin
         #1.234;
@@ -2060,6 +2289,7 @@ module fcl_tb;
       "voter": test_voter();
       "parity": test_parity();
       "read_deadline": test_read_deadline();
+      "reset_handshake": test_reset_handshake();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
