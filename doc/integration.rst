@@ -229,9 +229,11 @@ the interface note (Interface, section Resets).
   ``clk`` edges after ``rst_n`` rises, with ``INGRESS_ENABLE`` clear, so
   ``s_axis_tready`` stays low until the host sets it over the ring.
   ``s_axis_tready`` rises at the first ``clk`` edge after ``CONTROL`` takes
-  the write, and the first record can transfer at the edge after that. The ring keeps running, and a
-  ring access that starts more than five ``ring_clk`` cycles after ``rst_n``
-  rises is done normally.
+  the write, and the first record can transfer at the edge after that. The ring keeps running. A ring
+  access returns CORE_RESET until the core has left its reset on ``clk``
+  edges, so one made while ``clk`` is stopped or slow after ``rst_n`` is not
+  done. At the rated ``clk`` an access that starts more than six
+  ``ring_clk`` cycles after ``rst_n`` rises is done normally.
 - ``ring_rst_n`` forces ``ring_out_frame`` high and ``ring_out_data`` to
   0xFF as soon as it falls, until the ring logic leaves reset four
   ``ring_clk`` edges after ``ring_rst_n`` rises. A frame whose byte 0

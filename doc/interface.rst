@@ -198,7 +198,8 @@ of the same frame. Writes are posted. The status of a write says whether it
 was accepted. Outside resets, every accepted access is done exactly once, and
 it takes effect in the core at most five ``clk`` cycles after the ring edge
 that starts it (three to reach the core and two for the access).
-Frames may follow each other without a gap.
+Frames may follow each other without a gap. ``ring_clk`` may be stopped
+between frames, and records and results go on.
 
 ======  ==========  ===========================================================
 Status  Name        Meaning
@@ -209,21 +210,27 @@ Status  Name        Meaning
                     Bytes 12 to 15 are zero. Nothing was done for this frame,
                     except that a late read is still done once in the core
 0x03    CORE_RESET  the core domain was in reset when the access started, or a
-                    core reset began during it. A write may have been done
+                    core reset began before the core's answer reached the node
+                    (at most four ``ring_clk`` cycles after the start at the
+                    rated ``clk``). A write may have been done
                     once or not at all, and a read returns zero
 0x04    REJECTED    unknown opcode, read of an unmapped or write-only address,
-                    or a RAM read that is not allowed now. Nothing was done
+                    or a RAM read that is not allowed now. Nothing was done.
+                    Bytes 12 to 15 are zero
 ======  ==========  ===========================================================
 
 A late read happens when ``clk`` is stopped or much slower than
-``ring_clk``. The core performs it once ``clk`` runs, and the node drops the
+``ring_clk``. A read can be late only when ``clk`` is stopped or its period
+is above 4 ns. The core performs it once ``clk`` runs, and the node drops the
 response. A late read of ``COUNTER_LO`` therefore still loads the upper
 half that ``COUNTER_HI`` returns next (bench run ``read_deadline`` checks
 the status and the recovery, not this latch).
 
 When more than one status applies at the start of an access, the first of
 REJECTED (unknown opcode), CORE_RESET and BUSY is given. An unknown opcode is
-known at byte 3, so no access starts for it. The host should leave byte 11 at
+known at byte 3, so no access starts for it. An unmapped or write-only
+address and a RAM read that is not allowed now are found in the core, so
+CORE_RESET and BUSY come before their REJECTED. The host should leave byte 11 at
 0x00, so a frame that no node owned comes back with status 0x00.
 
 Register map
@@ -320,18 +327,22 @@ Core reset
 ~~~~~~~~~~
 
 From the moment ``rst_n`` falls, ``s_axis_tready`` and ``m_axis_tvalid`` are
-low, with no ``clk`` edge needed. The core logic is reset two ``clk`` edges
-after ``rst_n`` falls and stays in reset until four ``clk`` edges after
-``rst_n`` rises. A core reset empties the pipeline and the result buffer,
-clears the counters and sets ``CONTROL``, ``THRESHOLD``, ``STATUS`` and
+low, with no ``clk`` edge needed. The core logic is reset from the third
+``clk`` edge after ``rst_n`` falls and stays in reset until four ``clk`` edges
+after ``rst_n`` rises. A core reset empties the pipeline and the result buffer,
+clears the counters and the COUNTER_HI latch and sets ``CONTROL``, ``THRESHOLD``, ``STATUS`` and
 ``MBIST_RESULT`` to their reset values. It keeps the boundaries, nodes, RAM
 contents and the staging register. Because ``INGRESS_ENABLE`` resets to 0,
 ``s_axis_tready`` stays low after a core reset until the host sets it, so no
 record is classified with a partly loaded model or the default threshold. The
 ring keeps running. An access that starts while the core domain is in reset
 returns CORE_RESET, and an access that a core reset interrupts returns
-CORE_RESET and is done once or not at all. An access that starts within
-five ``ring_clk`` cycles after ``rst_n`` rises returns CORE_RESET or is done
+CORE_RESET and is done once or not at all. The ring node counts the core as
+in reset from the moment ``rst_n`` falls until up to five ``ring_clk`` edges
+after the core has left its reset on ``clk`` edges. While ``clk`` is stopped
+or slow after ``rst_n`` rises, an access therefore returns CORE_RESET, and it
+is not done later. At the rated ``clk``, an access that starts within six
+``ring_clk`` cycles after ``rst_n`` rises returns CORE_RESET or is done
 normally, and a later one is done normally.
 
 Ring reset
@@ -343,8 +354,9 @@ From the moment ``ring_rst_n`` falls until the ring logic leaves reset (four
 that our reset cut, and treats each of these cycles as byte 0 of a frame with
 hop count 0xFF, which no node of a ring of fewer than 256 nodes owns. In the
 first cycle after the reset the node sends strobe low and 0x00. The ring logic
-itself is reset from the second ``ring_clk`` edge after ``ring_rst_n`` falls,
-so a write whose byte 7 arrives before that edge may still be done. Frames
+itself is reset from the third ``ring_clk`` edge after ``ring_rst_n`` falls,
+so a write whose byte 7 arrives at one of the first two edges may still be
+done. Frames
 arriving later in the reset are dropped. An access in progress is done once or
 not at all and is never repeated. Classification goes on. A frame whose byte 0
 arrives in the first ring cycle after the reset ends is handled normally.

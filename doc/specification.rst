@@ -140,7 +140,8 @@ access.
   period.
 - The core sees ``request`` through ``fcl_sync``, performs the access once,
   loads the response registers (read data, rejected flag) and raises
-  ``acknowledge``.
+  ``acknowledge``. The response registers have no reset, so a core reset
+  that begins while the ring side takes the response cannot change it.
 - The ring side sees ``acknowledge`` through ``fcl_sync``, takes the
   response and drops ``request``. The core then drops ``acknowledge``.
 - The ring side starts a new access only when ``request`` is low and the
@@ -150,7 +151,10 @@ access.
   seen ``request`` low. The ring side drops ``request`` while its copy of the
   core reset is asserted and reports CORE_RESET. A short core reset that the
   core leaves before the ring side drops ``request`` therefore cannot replay
-  the access.
+  the access. The copy is taken from the core's port gate, not from the
+  ``rst_n`` pin, so while ``clk`` is stopped or slow after ``rst_n`` no
+  request is raised before the core has taken its reset, which would
+  otherwise clear ``armed`` under a raised request and stop the handshake.
 - A ring reset drops ``request``. If the core had already seen it, the access
   is done once. Both sides start at a constant after any reset, so no value
   circulates in the loop.
@@ -187,9 +191,12 @@ when ``rst_n`` falls just before an edge. ``s_axis_tready`` and
 and ``ring_out_frame`` and ``ring_out_data`` are forced high the same way.
 The path from ``rst_n`` to these ports is timed like a data path, from
 the pin's input delay to the ports' output delays within one cycle, and the
-path from ``ring_rst_n`` is bounded to one ring cycle. The ring domain holds a second ``fcl_reset_sync`` on
-``rst_n``, whose internal output tells the ring node that the core is in
-reset. Synchronizer flops stay off the scan chains.
+path from ``ring_rst_n`` is bounded to one ring cycle. The ring domain holds
+a second ``fcl_reset_sync`` whose clear is the core's port gate, so its
+internal output tells the ring node that the core is in reset from the
+moment ``rst_n`` falls until four or five ``ring_clk`` edges after the core has left
+its reset, whatever ``clk`` does. Synchronizer flops stay off the scan
+chains.
 
 The modes are ``func`` and ``shift``. Func holds ``scan_en`` at 0 by case
 analysis. Shift leaves it free with an input delay on the 10 ns clocks,
