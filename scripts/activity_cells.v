@@ -18,6 +18,22 @@ module DFFHQNx1_ASAP7_75t_L (
   always @(posedge CLK) QN <= !D;
 endmodule
 
+module DFFHQNx2_ASAP7_75t_L (
+  output reg QN,
+  input      D,
+  input      CLK
+);
+  always @(posedge CLK) QN <= !D;
+endmodule
+
+module DFFHQNx3_ASAP7_75t_L (
+  output reg QN,
+  input      D,
+  input      CLK
+);
+  always @(posedge CLK) QN <= !D;
+endmodule
+
 // SETN wins over RESETN, as in the kit's table.
 module DFFASRHQNx1_ASAP7_75t_L (
   output reg QN,
