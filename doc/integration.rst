@@ -6,10 +6,10 @@ block of 152.172 x 122.580 um, built flat, with its own power grid up to M9
 and its own clock trees. These notes give what the top needs beyond the
 interface note (Interface).
 
-The measured figures come from the release 1.1 run (run record "Release
-1.1: make signoff and the release run with spare cells", commit 7d32705)
-unless a table names another run, and each stands once, in a table that
-names its source.
+The measured figures come from the release 1.2 run (run record "Release
+1.2: full flow with the core reset handshake mend", made at commit 3116e9a
+and finished at 6cceee1) unless a table names another run, and each stands
+once, in a table that names its source.
 
 Views
 -----
@@ -20,31 +20,31 @@ final database.
 ==============================  ==============================================================  ======  ========================
 File                            Contents                                                        Target  Run
 ==============================  ==============================================================  ======  ========================
-fcl.gds                         layout, streamed with KLayout and the platform's layer map      gds     release 1.1
-fcl.lef                         abstract: outline, pins, obstructions, VDD and VSS pins on M9   views   release 1.1
-fcl.v                           final netlist, without filler, tap and decap cells              final   release 1.1
-fcl_pg.v                        the same netlist with VDD and VSS pins on every instance        views   release 1.1             
+fcl.gds                         layout, streamed with KLayout and the platform's layer map      gds     release 1.2
+fcl.lef                         abstract: outline, pins, obstructions, VDD and VSS pins on M9   views   release 1.2
+fcl.v                           final netlist, without filler, tap and decap cells              final   release 1.2
+fcl_pg.v                        the same netlist with VDD and VSS pins on every instance        views   release 1.2             
                                 (the RAM Liberty has no supply pins, so a timer warns on the
                                 28 RAM supply connections)
-fcl_slow.lib                    timing model at SS, 0.63 V, 100 C (library ``fcl_SS``)          views   release 1.1
-fcl_typical.lib                 timing model at TT, 0.70 V, 25 C (library ``fcl_TT``)           views   release 1.1
-fcl_fast.lib                    timing model at FF, 0.77 V, 0 C (library ``fcl_FF``)            views   release 1.1
-fcl_{slow,typical,fast}.spef    parasitics of the routed block                                  views   release 1.1
-fcl_func.sdc                    function constraints as sign-off reads them                     views   release 1.1
-fcl_shift.sdc                   scan shift constraints                                          views   release 1.1
-fcl_scan_chains.txt             scan chain order, scan_in first, one line a flop                cts     release 1.1
-fcl_bumps.csv                   bump pad centres in um from the die origin (its lower-left      views   release 1.1             
+fcl_slow.lib                    timing model at SS, 0.63 V, 100 C (library ``fcl_SS``)          views   release 1.2
+fcl_typical.lib                 timing model at TT, 0.70 V, 25 C (library ``fcl_TT``)           views   release 1.2
+fcl_fast.lib                    timing model at FF, 0.77 V, 0 C (library ``fcl_FF``)            views   release 1.2
+fcl_{slow,typical,fast}.spef    parasitics of the routed block                                  views   release 1.2
+fcl_func.sdc                    function constraints as sign-off reads them                     views   release 1.2
+fcl_shift.sdc                   scan shift constraints                                          views   release 1.2
+fcl_scan_chains.txt             scan chain order, scan_in first, one line a flop                cts     release 1.2
+fcl_bumps.csv                   bump pad centres in um from the die origin (its lower-left      views   release 1.2             
                                 corner), VDD and VSS alternating on the 50 um pitch, each
                                 pad checked against the M9 straps of its net
-fcl_ir.txt                      static IR drop per rail at the peak workload, from the bump     views   release 1.1             
+fcl_ir.txt                      static IR drop per rail at the peak workload, from the bump     views   release 1.2             
                                 pads down, with its place, nearest instance and share of the
                                 2.4% limit, and the power used (standard cells from a VCD of
                                 the final netlist in the workload test, RAMs at the
                                 specification's figures)
-fcl_ir.png                      drop map of VDD and VSS from 0 to the 16.8 mV limit             views   release 1.1             
-fcl_budgets.txt                 each model's port arcs and clock insertion delay against the    views   release 1.1
+fcl_ir.png                      drop map of VDD and VSS from 0 to the 16.8 mV limit             views   release 1.2             
+fcl_budgets.txt                 each model's port arcs and clock insertion delay against the    views   release 1.2
                                 port budgets at every corner (``scripts/view_budgets.py``)
-fcl_port_timing_{slow,fast}     worst setup and hold slack of each port group and the reset     views   release 1.1
+fcl_port_timing_{slow,fast}     worst setup and hold slack of each port group and the reset     views   release 1.2
 .txt                            delays at SS and FF (``scripts/port_timing.tcl``)
 ==============================  ==============================================================  ======  ========================
 
@@ -78,7 +78,7 @@ east edges and on M5 on the north and south edges. The table gives the pin
 centres along the edge from the die origin (y on the west and east edges, x
 on the north and south edges), read from the final database of the first
 full pass; the pin placement has not changed since, and the layout check
-of the release 1.1 run found all 275 ports on their edges and layers. The
+of the release 1.2 run found all 275 ports on their edges and layers. The
 abstract holds the exact shapes.
 
 ====================  ====  =====  =====  ===================  ==============================
@@ -132,7 +132,7 @@ east    117.104      133.616      16.512
 
 The coordinates are the M7 routing obstructions of the final database of
 the first full pass; the floorplan script has not changed since. On the
-final database of the release 1.1 run ``make check-layout`` counted 774 of
+final database of the release 1.2 run ``make check-layout`` counted 774 of
 the 2,310 M7 tracks free (33.5%), and its abstract has no M7 shape inside a
 band.
 
@@ -157,18 +157,18 @@ Clock     Corner  Mean insertion  All registers     Port registers  RAM clock pi
                   (ps)            (ps)              from the mean   from the mean
                                                     (ps)            (ps)
 ========  ======  ==============  ================  ==============  ===============
-clk       SS      355.0           316.5 to 401.7    31.3            31.6
-clk       TT      260.7           231.0 to 301.1    24.5            25.8
-clk       FF      208.3           183.5 to 245.7    20.5            21.7
-ring_clk  SS      85.7            74.6 to 91.4      11.0
-ring_clk  TT      64.4            53.9 to 69.5      10.5
-ring_clk  FF      52.8            42.2 to 57.7      10.6
+clk       SS      354.2           319.2 to 391.2    28.9            32.8
+clk       TT      260.4           232.8 to 286.3    22.0            31.3
+clk       FF      208.5           185.0 to 231.7    18.3            30.3
+ring_clk  SS      85.1            81.8 to 87.5      3.3
+ring_clk  TT      62.5            59.3 to 64.6      2.7
+ring_clk  FF      50.1            46.7 to 52.0      2.7
 ========  ======  ==============  ================  ==============  ===============
 
 The figures are from the clock skew report of the final stage of the
-release 1.1 run (``make final``, which runs ``scripts/clock_skew.tcl`` on the
+release 1.2 run (``make final``, which runs ``scripts/clock_skew.tcl`` on the
 final database with its SPEF). It counts 11,899 ``clk`` registers (272 of them
-port registers), 158 ``ring_clk`` registers (119 port registers) and the 28
+port registers), 158 ``ring_clk`` registers (120 port registers) and the 28
 RAM clock pins. Because the port budgets count from the mean insertion, the
 top must clock the neighbours' registers that face our ports at our clock
 pin's arrival plus that mean, at each corner.
@@ -186,19 +186,19 @@ and ``m_axis_tvalid``, whose consumer sits across a row).
 Interface        Ports                           Clock     Outside     Setup, SS  Hold, FF
                                                            (ps)        (ps)       (ps)
 ===============  ==============================  ========  ==========  =========  ========
-records          s_axis_tdata, s_axis_tuser,     clk       425 in      +44.4      +12.6
+records          s_axis_tdata, s_axis_tuser,     clk       425 in      +73.1      +15.6
                  s_axis_tvalid
-record ready     s_axis_tready                   clk       425 out     +139.5     +103.2
-result ready     m_axis_tready                   clk       470 in      +31.1      +16.0
-results          m_axis_tdata, m_axis_tvalid     clk       470 out     +137.0     +63.1
-ring in          ring_in_data, ring_in_frame     ring_clk  2,250 in    +2,090.1   +9.4
-ring out         ring_out_data, ring_out_frame   ring_clk  2,250 out   +2,451.6   +60.8
-scan in          scan_in                         chain     100 in      +561.2     +9.6
-scan out         scan_out                        chain     100 out     +649.1     +35.9
+record ready     s_axis_tready                   clk       425 out     +180.2     +85.1
+result ready     m_axis_tready                   clk       470 in      +29.9      +14.1
+results          m_axis_tdata, m_axis_tvalid     clk       470 out     +161.5     +59.7
+ring in          ring_in_data, ring_in_frame     ring_clk  2,250 in    +1,994.3   +17.2
+ring out         ring_out_data, ring_out_frame   ring_clk  2,250 out   +2,458.4   +64.0
+scan in          scan_in                         chain     100 in      +558.4     +14.9
+scan out         scan_out                        chain     100 out     +652.7     +30.8
 ===============  ==============================  ========  ==========  =========  ========
 
 The slack is that of OpenROAD's timer on the final database of the release
-1.1 run with its SPEF and the function constraints, setup at SS and hold at
+1.2 run with its SPEF and the function constraints, setup at SS and hold at
 FF, one corner loaded a session, on the paths between the ports and our
 registers (``fcl_port_timing_slow.txt`` and ``fcl_port_timing_fast.txt``,
 written by ``scripts/port_timing.tcl`` in ``make views``). Output paths are
@@ -208,9 +208,9 @@ and FF.
 
 - ``m_axis_tready`` acts on the result register and the buffer in the same
   cycle, so it has the least setup slack of any port.
-- ``ring_in`` has the least hold margin at FF (9.4 ps), and the record
-  inputs, ``m_axis_tready`` and ``scan_in`` 9.6 to 16.0 ps, so the top must
-  not deliver them earlier than the 0 ps minimum.
+- ``m_axis_tready`` has the least hold margin at FF (14.1 ps), and
+  ``scan_in``, the record inputs and ``ring_in`` 14.9 to 17.2 ps, so the top
+  must not deliver them earlier than the 0 ps minimum.
 - A scan port takes the clock of its chain (``ring_clk`` for chain 15). In
   shift, ``scan_en``, ``scan_in`` and ``scan_out`` take 2,000 ps of the
   10 ns cycle on each side, and the function ports keep their function
@@ -248,12 +248,12 @@ budget and the setup uncertainty:
 =================================  ==========  =======  =======
 Path                               Bound (ps)  SS (ps)  FF (ps)
 =================================  ==========  =======  =======
-rst_n to s_axis_tready             486         338.9    182.3
-rst_n to m_axis_tvalid             441         308.5    158.2
-ring_rst_n to ring_out_data[7]     2,720       255.1    128.1
+rst_n to s_axis_tready             486         329.0    168.5
+rst_n to m_axis_tvalid             441         313.9    156.4
+ring_rst_n to ring_out_data[7]     2,720       267.7    133.1
 =================================  ==========  =======  =======
 
-The delays are from the same port timing reports of the release 1.1 run as
+The delays are from the same port timing reports of the release 1.2 run as
 the port timing above. ``ring_out_data[7]`` is the
 slowest of the ring outputs.
 
@@ -295,8 +295,8 @@ Chain      Clock     Flops  Pattern
 =========  ========  =====  ===============
 
 The chains are as ``make scan-sim`` traced and shifted them on the final
-netlist of the release 1.1 run, with no mismatch (run record "Release 1.1:
-make signoff and the release run with spare cells"): 2,693 bits checked in
+netlist of the release 1.2 run, with no mismatch (run record "Release 1.2:
+full flow with the core reset handshake mend"): 2,693 bits checked in
 912 cycles, the lengths and patterns as in the table.
 
 Spare cells and metal-only ECOs
@@ -371,11 +371,11 @@ lane RAM 2 and tree RAM 2
 
 The results are from the testbench on the final netlist without delays, in
 sign-off's gatesim check (tests ``mbist`` and ``mbist_stuck`` from three
-random starts and from all ones) of the release 1.1 run for the first row
+random starts and from all ones) of the release 1.2 run for the first row
 and of the release 1.0 run for the rows marked so, and, for the last row, in
 the stuck-bit runs on the netlist of the first full pass (run record "MBIST
 and scan shift on the final netlist"), which were not repeated on the
-release 1.0 netlist. The same tests passed in the release 1.1 run, but its
+release 1.0 netlist. The same tests passed in the release 1.2 run, but its
 logs do not print ``MBIST_RESULT``. The bench polls ``STATUS`` over the
 ring, so the first figure is a window and not the exact length.
 
@@ -441,14 +441,14 @@ leaves.
 Net    Drop (%)  Drop (mV)  Left of 2.4%   Worst point
                             (mV)
 =====  ========  =========  =============  ==========================================
-VDD    2.01      14.1       2.7            clock buffer ``delaybuf_34_clk`` at
-                                           (63.018, 30.51 um)
-VSS    1.78      12.5       4.3            a clock buffer of tree engine 3 at
-                                           (63.018, 30.78 um)
+VDD    1.69      11.8       5.0            clock buffer ``ram_clock_buffer_4`` at
+                                           (93.42, 43.47 um)
+VSS    1.74      12.2       4.6            clock buffer ``ram_clock_buffer_6`` at
+                                           (38.988, 119.34 um)
 =====  ========  =========  =============  ==========================================
 
-The drop is from sign-off's power and ir checks of the release 1.1 run, at
-57.0 mW of workload power with each RAM counted at the specification's
+The drop is from sign-off's power and ir checks of the release 1.2 run, at
+56.7 mW of workload power with each RAM counted at the specification's
 figure. The peak-load IR report is written to ``build/signoff/fcl/ir/``
 (``VDD.log`` and ``VSS.log`` with the summary, and each pin's voltage in
 ``VDD.voltage.csv`` and ``VSS.voltage.csv``).

@@ -445,8 +445,9 @@ The exceptions fall into four groups:
 - Resets. ``rst_n`` and ``ring_rst_n`` are asynchronous, so each is bounded
   to one cycle of its domain (``set_max_delay -ignore_clock_latency``) and has
   no hold relation. The timer follows the clear arcs of the synchronizers,
-  but they end at the unreset copy flops. ``rst_n`` therefore reaches 8 flop
-  pins in its two synchronizers and ``ring_rst_n`` reaches 4 in its own. The
+  but they end at the unreset copy flops. ``rst_n`` therefore reaches 6 flop
+  pins, in its own synchronizer and, through the core's port gate, at the
+  clears of the ring node's copy, and ``ring_rst_n`` reaches 4 in its own. The
   port gates carry a bound of one cycle from the reset pin to
   ``s_axis_tready`` and ``m_axis_tvalid`` (2 endpoints) and to
   ``ring_out_frame`` and ``ring_out_data`` (9), and the hold cuts take in
@@ -457,7 +458,9 @@ The exceptions fall into four groups:
   reaches its synchronizer and the held response reaches 38 flops of the ring
   node (39 endpoints). From the ring, ``request`` reaches its synchronizer and
   the held write flag, address and data reach the 101 flops of the access
-  register group (102 endpoints).
+  register group (102 endpoints). The core's port gate, from the last
+  stages of the core reset synchronizer, reaches the ring node's copy of the
+  core reset (4 endpoints) and is bounded and cut the same way.
 - Scan enable across the clocks. In shift, ``scan_en`` has an input delay on
   both clocks, because it reaches the flops and clock gates of both domains.
   Its relation to the other domain's clock is asynchronous and is bounded
@@ -484,26 +487,27 @@ gate in each of two exceptions.
 In the table, a row marked "each" stands for a bound and a hold cut with the
 same reach. The first-pass figures are from the exceptions check of that
 pass (run record "First full pass to GDS and sign-off"), and the current
-ones from ``signoff run signoff/fcl.toml --only
-exceptions,constrained,sdc,crossings`` on the same database with the current
-constraints.
+ones from the exceptions check of the release 1.2 run (run record
+"Release 1.2: full flow with the core reset handshake mend").
 
 =====  =========================================================  ===========  ==========
 Mode   Exception                                                  First pass   Current
 =====  =========================================================  ===========  ==========
 func   ``scan_en`` held at 0                                      0            0
-func   ``rst_n`` bound (941 ps)                                   10           8
-func   ``rst_n`` hold cut                                         10           10
+func   ``rst_n`` bound (941 ps)                                   10           6
+func   ``rst_n`` hold cut                                         10           8
 func   ``ring_rst_n`` bound (5 ns)                                13           4
 func   ``ring_rst_n`` hold cut                                    13           13
 func   ``rst_n`` to the gated ports (941 ps)                      2            2
 func   ``ring_rst_n`` to ``ring_out_*`` (5 ns)                    9            9
 func   crossing into ``ring_clk`` (941 ps), each                  43           39
 func   crossing into ``clk`` (941 ps), each                       102          102
-shift  ``rst_n`` bound, hold cut and port bound (10 ns)           10, 10, 2    8, 10, 2
+func   port gate into ``ring_clk`` (941 ps), each                 none         4
+shift  ``rst_n`` bound, hold cut and port bound (10 ns)           10, 10, 2    6, 8, 2
 shift  ``ring_rst_n`` bound, hold cut and port bound (10 ns)      13, 13, 9    4, 13, 9
 shift  crossing into ``ring_clk`` (10 ns), each                   191          39
 shift  crossing into ``clk`` (10 ns), each                        12,572       102
+shift  port gate into ``ring_clk`` (10 ns), each                  none         4
 shift  ``scan_en`` at ``ring_clk`` into ``clk`` (10 ns), each     none         12,470
 shift  ``scan_en`` at ``clk`` into ``ring_clk`` (10 ns), each     none         148
 =====  =========================================================  ===========  ==========
@@ -511,23 +515,24 @@ shift  ``scan_en`` at ``clk`` into ``ring_clk`` (10 ns), each     none         1
 ==========================  ==============  ==============
 Total                       First pass      Current
 ==========================  ==============  ==============
-exceptions                  21              25
-excepted endpoints, func    347             328
-excepted endpoints, shift   25,583          25,564
-excepted endpoints          25,930          25,892
+exceptions                  21              29
+excepted endpoints, func    347             332
+excepted endpoints, shift   25,583          25,568
+excepted endpoints          25,930          25,900
 timed endpoints             63,734          63,734
 ==========================  ==============  ==============
 
-The current run passed the exceptions (25 with a reason, each matching
-paths, no blanket), constrained, sdc and crossings checks. OpenSTA on the
+On the first-pass database, the bounds that start at the handshake
+registers passed the exceptions (25 with a reason, each matching paths, no
+blanket), constrained, sdc and crossings checks. OpenSTA on the
 same database gave the same worst slack, total negative slack and failing
 endpoints with the old and the current constraints, for setup and hold at SS
 and FF, in function, in shift and under the flow's own constraints (setup
 +13.4 ps at SS and hold -3.6 ps on 153 endpoints at FF in function). In
 both modes every path between the clocks is bounded, with the same slack as
-before. The slack check of sign-off was not rerun then. The release run's
-exceptions check counted the same 25 exceptions and 25,892 excepted
-endpoints (run record "Release 1.0").
+before. The slack check of sign-off was not rerun then. The release 1.2
+run's exceptions check counted the 29 exceptions of the table, each with a
+reason and matching paths.
 
 Repair margins
 ~~~~~~~~~~~~~~

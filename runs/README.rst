@@ -43,3 +43,6 @@ together.
    "release 1.1 run, dfdefd0", "make signoff from an empty build, stopped at the IR view (OpenSTA's VCD reader on a testbench real)", "+31.1 (final, SS)", "0", "+5.0 (final, FF)", "0", "0 router markers", "11,333", "release-1.1-run.rst"
    "ECO qualification, second run, 4 ps hold margin and rule off the kept nets", "routed ECO on the trial route with hold uncertainty 17.3 ps: 8 swaps, 750 hold buffers, 1,498 nets; passes 0 and 1 in 4.4 and 4.0 min on 14 threads; FAIL, DRT-1231 in pass 2", "", "", "+4.0 (FF, estimate)", "", "51 router markers after pass 1", "", "eco-qualification.rst"
    "release 1.1, 7d32705", "make signoff and signoff --release, SIGNOFF PASS", "+29.2 (sign-off)", "0", "+5.0 (sign-off)", "0", "0 router, deck and LVS clean", "11,333", "release-1.1.rst"
+   "core reset handshake, reset_handshake run", "bench on the RTL before and after 3fa1496 (8 errors, then pass), make ci, gatesim on the synthesized and placed netlists", "", "", "", "", "", "", "core-reset-handshake.rst"
+   "release 1.2 run, 3116e9a", "make signoff from an empty build, stopped at the activity step (no model for DFFHQNx2)", "+25.1 (final, SS)", "0", "+3.0 (final, FF)", "0", "0 router markers", "11,335", "release-1.2.rst"
+   "release 1.2, 6cceee1", "make signoff resumed in the same build, and signoff --release, SIGNOFF PASS", "+17.3 (sign-off)", "0", "+3.0 (sign-off)", "0", "0 router, deck and LVS clean", "11,335", "release-1.2.rst"

@@ -14,7 +14,7 @@ block is one flat level, `fcl`, with full scan in 16 chains.
 
 ![Floorplan of the routed block: cells coloured by unit, RAMs, spare cells and M7 bands](runs/floorplan.png)
 
-The picture (`make floorplan-image`, release 1.1 run) shows the routed block: the eight
+The picture (`make floorplan-image`, release 1.2 run) shows the routed block: the eight
 lane RAMs in two staggered columns at 40% of the width and the six tree RAMs
 in two columns at 80%, all with their pins facing west, the lanes' range
 trees as horizontal strips in the west band, the engines between the RAM
@@ -23,50 +23,60 @@ for the chip's buses, and the 71 spare-cell clusters in magenta. Cells that
 synthesis left unnamed take the unit of most of their neighbours, so the
 unit borders are approximate.
 
-## Release 1.1: targets and results
+## Release 1.2: targets and results
 
-Release 1.1 is commit 7d32705. From an empty build folder, one
-uninterrupted `make signoff` (07:53 to 09:41 UTC on 2026-12-23, 1 h 48 min,
-detailed route 64 minutes on 14 threads) ran the flow to GDS, the hand-off
-views, `signoff run signoff/fcl.toml --record` and the project's own
-checks, and every step passed. Then `signoff run signoff/fcl.toml
---release` on the same build gave
+Release 1.2 is commit 6cceee1. It carries the RTL change of commit 3fa1496
+(`runs/core-reset-handshake.rst`), so the whole flow ran again. From an
+empty build folder, `make signoff` at commit 3116e9a ran the flow to GDS
+(22:27 to 00:31 UTC, 2026-12-23 and 24, detailed route 96 minutes on 14
+threads) and stopped at the activity step, which had no zero-delay model
+for a flop size that timing repair now uses. Commit 6cceee1 adds it, and
+`make signoff` went on in the same build to the end (00:38 to 01:04 UTC),
+its content stamps holding every stage up to the final database and GDS,
+whose inputs are the same at both commits. It ran the views,
+`signoff run signoff/fcl.toml --record` and the project's own checks, and
+every step passed. Then `signoff run signoff/fcl.toml --release` on the
+same build gave
 
     SIGNOFF PASS fcl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The block is signed off for `fcl` in modes func and shift at SS, TT and FF,
-with 994 spare cells in its base layers for metal-only ECOs, no allow or
-except entry for them, and `signoff/pending` empty. The record is
-`runs/release-1.1.rst`, with a comparison against release 1.0.
+with 994 spare cells in its base layers for metal-only ECOs and
+`signoff/pending` empty. The record is `runs/release-1.2.rst`, with a
+comparison against release 1.1. No ECO script or patch belongs to an
+earlier layout: the routed ECO stage (`flow/fcl/route_eco.tcl`) is part of
+the flow and ran in this release.
 
-Release 1.0 is commit 0bf8792 (`runs/release-1.0.rst`): SIGNOFF PASS,
-setup +25.9 ps at SS, hold +2.5 ps at FF, no spare cells.
+Release 1.1 is commit 7d32705 (`runs/release-1.1.rst`): SIGNOFF PASS,
+setup +29.2 ps at SS, hold +5.0 ps at FF. Release 1.0 is commit 0bf8792
+(`runs/release-1.0.rst`): setup +25.9 ps, hold +2.5 ps, no spare cells.
 
 Timing rests on the RAMs' typical-only Liberty and power on the
 specification's RAM figures, so those figures are estimates. Each figure
-below is from the release 1.1 run, its `signoff` report or its make log,
+below is from the release 1.2 run, its `signoff` report or its make logs,
 unless another run is named.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 1,060 Mrecords/s | 1,062 Mrecords/s | `signoff` bench, release 1.1, 7d32705 |
-| Latency | at most 18 cycles without backpressure | 16 cycles, 17 after a stall | `signoff` bench, release 1.1 |
-| Core clock, setup at SS with OCV | 941 ps | +29.2 ps, extracted | `signoff` slack, release 1.1 |
-| Hold at SS, TT and FF | 8 ps uncertainty | +5.0 ps at FF, worst of both modes | `signoff` slack, release 1.1 |
-| Ring clock | 5 ns, asynchronous | no setup or hold miss | `signoff` slack, release 1.1 |
-| I/O budgets | 425, 470 and 2,250 ps | met in both modes, and in the timing models at every corner (`s_axis_tready` 87.7 ps inside its budget at SS) | `signoff` slack, constrained and sdc; `fcl_budgets.txt`, release 1.1 |
-| Port register skew | within 5% of the period of the mean arrival | 31.3 ps at SS (limit 47 ps), RAM clock pins 31.6 ps | `signoff` clocks and `make final` skew report, release 1.1 |
-| Slew, capacitance | Liberty and SDC limits | worst slew 0.295 ns (limit 0.32), capacitance 15.8 fF (limit 23.0) | `signoff` electrical, release 1.1 |
-| Port buffers | a buffer at every switching port | 0 ports without | `signoff` electrical, release 1.1 |
-| Modes, scan | func and shift, 16 chains | 15 chains of 783 to 784 flops and a ring chain of 148, shifted clean on the final netlist; spare flops on no chain | `make scan-sim` and `make check-layout`, release 1.1 |
-| SLVT share | at most 28% | 0% | `make check-layout`, release 1.1 |
-| Outline | 1.25:1 at 50% | die 152.172 x 122.580 um, core 147.85 x 118.26 um (1.250), 49.9% at the start, 65.5% routed | `make check-layout`, release 1.1 |
-| M7 reservation | a third of the tracks | 774 of 2,310 M7 tracks free (33.5%) in three bands | `make check-layout`, release 1.1 |
-| Static IR drop | 2.4% at peak (3% at 1.25 x) | 2.01% (14.1 mV) on VDD and 1.78% on VSS at 57.0 mW workload power | `signoff` power and ir, release 1.1 |
-| Routing, DRC, LVS | clean | 0 router violations and shorts, 0 deck violations in the 42 of 208 windows drawn, LVS clean | `signoff` routing, drc, lvs, release 1.1 |
-| Size | about 50,000 cells, 13 SRAMs | 53,163 cells routed (994 of them spares), 14 RAMs (six engines) | stage report, release 1.1; `runs/sizing.rst` |
-| Spare cells | spread over the logic rows, clear of the RAM halos, pin channels and port rows (specification, Spare cells) | 71 clusters, 994 cells, 128.4 um2 (1.4% of the routed cell area), nearest cluster 25.0 um away at worst | `reports/spares.txt` and `make check-layout`, release 1.1 |
-| MBIST | passing on the final netlist | passing; a stuck bit in each RAM raises that RAM's fail bit (29 runs) | `signoff` gatesim and `scripts/mbist_stuck_runs.sh`, release 1.1 (`runs/mbist-scan.rst`) |
+| Throughput | 1,060 Mrecords/s | 1,062 Mrecords/s | `signoff` bench, release 1.2, 6cceee1 |
+| Latency | at most 18 cycles without backpressure | 16 cycles, 17 after a stall | `signoff` bench, release 1.2 |
+| Core reset against the ring | an access before the core has left its reset gets CORE_RESET, and the ring never hangs (interface note, Core reset) | bench run `reset_handshake`: clk idle, stopped and at 47 and 100 ns, and 222 rejected reads under a short core reset, passing; 8 errors on the RTL before 3fa1496 | `signoff` bench and gatesim, release 1.2; `runs/core-reset-handshake.rst` |
+| Core clock, setup at SS with OCV | 941 ps | +17.3 ps, extracted | `signoff` slack, release 1.2 |
+| Hold at SS, TT and FF | 8 ps uncertainty | +3.0 ps at FF, worst of both modes | `signoff` slack, release 1.2 |
+| Ring clock | 5 ns, asynchronous | no setup or hold miss | `signoff` slack, release 1.2 |
+| I/O budgets | 425, 470 and 2,250 ps | met in both modes, and in the timing models at every corner (`s_axis_tready` 145.6 ps inside its budget at SS) | `signoff` slack, constrained and sdc; `fcl_budgets.txt`, release 1.2 |
+| Port register skew | within 5% of the period of the mean arrival | 28.9 ps at SS (limit 47 ps), RAM clock pins 32.8 ps | `signoff` clocks and `make final` skew report, release 1.2 |
+| Slew, capacitance | Liberty and SDC limits | worst slew 0.286 ns (limit 0.32), capacitance 17.1 fF (limit 23.0) | `signoff` electrical, release 1.2 |
+| Port buffers | a buffer at every switching port | 0 ports without | `signoff` electrical, release 1.2 |
+| Modes, scan | func and shift, 16 chains | 15 chains of 783 to 784 flops and a ring chain of 148, shifted clean on the final netlist; spare flops on no chain | `make scan-sim` and `make check-layout`, release 1.2 |
+| SLVT share | at most 28% | 0% | `make check-layout`, release 1.2 |
+| Outline | 1.25:1 at 50% | die 152.172 x 122.580 um, core 147.85 x 118.26 um (1.250), 49.9% at the start, 65.5% routed | `make check-layout`, release 1.2 |
+| M7 reservation | a third of the tracks | 774 of 2,310 M7 tracks free (33.5%) in three bands | `make check-layout`, release 1.2 |
+| Static IR drop | 2.4% at peak (3% at 1.25 x) | 1.69% (11.8 mV) on VDD and 1.74% on VSS at 56.7 mW workload power | `signoff` power and ir, release 1.2 |
+| Routing, DRC, LVS | clean | 0 router violations and shorts, 0 deck violations in the 42 of 208 windows drawn, LVS clean | `signoff` routing, drc, lvs, release 1.2 |
+| Size | about 50,000 cells, 13 SRAMs | 53,324 cells routed (994 of them spares), 14 RAMs (six engines) | stage report, release 1.2; `runs/sizing.rst` |
+| Spare cells | spread over the logic rows, clear of the RAM halos, pin channels and port rows (specification, Spare cells) | 71 clusters, 994 cells, placed, fixed and dont_touch | `make check-layout`, release 1.2; cluster figures `runs/release-1.1.rst` |
+| MBIST | passing on the final netlist | passing; a stuck bit in each RAM raises that RAM's fail bit (29 runs, release 1.1 netlist) | `signoff` gatesim, release 1.2; `scripts/mbist_stuck_runs.sh`, release 1.1 (`runs/mbist-scan.rst`) |
 
 What stays open or estimated:
 
@@ -77,7 +87,8 @@ What stays open or estimated:
   rule is taken off the kept nets, and it now keeps 4 ps of hold once a
   miss is found; but the router stopped in pass 2 with DRT-1231 on
   untouched scan-enable pins, and the stage failed, as it must, with no
-  database. In release 1.1 the stage found no miss and routed nothing. A
+  database. In release 1.2 the stage found one setup miss, mended it by
+  one threshold swap and routed nothing. A
   routed miss found later would, as things stand, need the whole block
   routed again from its guides: a trial copy of the stage that did so
   routed 750 hold buffers clean in 66 minutes and passed its own checks
@@ -88,13 +99,25 @@ What stays open or estimated:
   squares over 80% at global route (`runs/spares-trial.rst`). The RAM
   branch-depth fix of the clock stage judges by the placement estimate only.
 - Detailed routing depends on its thread count (below).
+- Hold at FF is +3.0 ps at sign-off (release 1.1: +5.0 ps), on a RAM
+  address input. The routed ECO repairs hold only below zero until it finds
+  a miss.
+- The bench run `reset_handshake` starts from the simulator's state, zeros
+  unless sign-off's gate runs set another; other power-up states of the
+  core are covered only by its round that stops `clk` after the core's
+  acknowledge.
+- The stuck-bit MBIST runs were made on the release 1.1 netlist and not
+  repeated on release 1.2's.
 
 ## RTL freeze
 
-
-The RTL is frozen at commit b4845f1, its last change, after the first full
-pass called for none. The outline above is fixed with it. An RTL change
-after the freeze needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit b4845f1 after the first full pass called for no
+change, and the outline above is fixed with it. Its one change since is
+commit 3fa1496, for two faults of the core reset against the ring
+handshake that the bench run `reset_handshake` shows
+(`runs/core-reset-handshake.rst`); release 1.2 is the full flow run on it.
+Another RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Documents
 
